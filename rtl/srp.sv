@@ -47,7 +47,6 @@ module srp (
     logic         slice_last;
 
     // lanes
-    logic [7:0]   lane_busy;
     logic         lanes_enable;
     logic         lanes_hold;
     logic [255:0] lane_merge_data;
@@ -163,8 +162,7 @@ module srp (
             .bist_write      (bist_write),
             .bist_address    (bist_address),
             .bist_write_data (bist_write_data),
-            .read_data       (lane_read_data[32*k +: 32]),
-            .busy            (lane_busy[k])
+            .read_data       (lane_read_data[32*k +: 32])
         );
     end
 
@@ -231,7 +229,6 @@ module srp (
         .beat_valid       (beat_valid),
         .slice_open       (slice_open),
         .slice_last       (slice_last),
-        .lane_busy        (lane_busy),
         .lanes_enable     (lanes_enable),
         .lanes_hold       (lanes_hold),
         .merge_start      (merge_start),

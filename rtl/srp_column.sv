@@ -50,8 +50,10 @@ module srp_column (
         .gated_clk   (column_clk)
     );
 
+    // Beside the column gate, not below it, so the search clock passes
+    // two gates at most. load already implies column_enable.
     srp_clock_gate u_candidate_gate (
-        .clk         (column_clk),
+        .clk         (clk),
         .enable      (load),
         .test_enable (scan_en),
         .gated_clk   (candidate_clk)

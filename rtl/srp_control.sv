@@ -18,7 +18,6 @@ module srp_control (
     input  logic        slice_last,
 
     // lanes
-    input  logic [7:0]  lane_busy,
     output logic        lanes_enable,
     output logic        lanes_hold,
 
@@ -59,6 +58,11 @@ module srp_control (
     logic        accept_last;
     logic        open_next;
     logic        hold_next;
+
+    // lane pipeline stages after the operation select
+    localparam logic [2:0] LANE_DEPTH = 3'd6;
+
+    logic [2:0]  lanes_drain;
 
     logic        cleared;
     logic        clearing;
@@ -237,10 +241,24 @@ module srp_control (
     // Lane clock
     // ------------------------------------------------------------------
 
+    // A lane stays busy for six cycles after its last record or merge
+    // read, so the region's clock runs that long. Counting here keeps the
+    // gate enable to a few local flops, where an OR of the lanes' busy
+    // bits crossed the lane region and missed setup at the gate.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lanes_drain <= 3'd0;
+        end else if (beat_valid | merge_lane_valid) begin
+            lanes_drain <= LANE_DEPTH;
+        end else if (lanes_drain != 3'd0) begin
+            lanes_drain <= lanes_drain - 3'd1;
+        end
+    end
+
     // Lane clocks run until the lanes are cleared, which spans reset, BIST
     // and the clear pass. The macro wrappers then sample every reset.
     assign lanes_hold   = ~cleared;
-    assign lanes_enable = beat_valid | merge_lane_valid | (|lane_busy) | lanes_hold;
+    assign lanes_enable = beat_valid | merge_lane_valid | (lanes_drain != 3'd0) | lanes_hold;
 
     // ------------------------------------------------------------------
     // Status word

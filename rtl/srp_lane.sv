@@ -24,13 +24,12 @@ module srp_lane (
     input  logic        bist_write,
     input  logic [8:0]  bist_address,
     input  logic [31:0] bist_write_data,
-    output logic [31:0] read_data,
-
-    output logic        busy
+    output logic [31:0] read_data
 );
 
     localparam logic [3:0] OUTSIDE_VALLEY = 4'd15;
 
+    logic        busy;
     logic        lane_enable;
     logic        lane_clk;
     logic        capture_enable;
