@@ -123,6 +123,70 @@ foreach unit [serpentine [dict get $units ring_clk] $band_width] {
 lappend chains $ring_chain
 
 # ------------------------------------------------------------------
+# Chain ends
+# ------------------------------------------------------------------
+
+# scan_out is the last flop's Q in functional mode too, so each chain
+# ends on a flop with a reset, or the port is unknown after reset. Most
+# flops have none, and some chains hold none, so a chain that needs one
+# takes the nearest reset flop of its clock from any chain, and that
+# flop's own chain closes over the gap.
+proc has_reset {inst} {
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set synchronizer_stages [concat [dict keys $partner] [dict values $partner]]
+set chain_ends {}
+for {set k 0} {$k < [llength $chains]} {incr k} {
+  set last [lindex $chains $k end]
+  lappend chain_ends [expr {[has_reset $last] && $last ni $synchronizer_stages ? $last : ""}]
+}
+
+for {set k 0} {$k < [llength $chains]} {incr k} {
+  if {[lindex $chain_ends $k] ne ""} {
+    continue
+  }
+  lassign [[lindex $chains $k end] getLocation] end_x end_y
+  set best ""
+  for {set j 0} {$j < [llength $chains]} {incr j} {
+    if {($j < $clk_chains) != ($k < $clk_chains)} {
+      continue
+    }
+    foreach inst [lindex $chains $j] {
+      if {$inst in $chain_ends || $inst in $synchronizer_stages || ![has_reset $inst]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best          $inst
+        set best_chain    $j
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no flop with a reset left to end scan chain $k"
+  }
+  set donor [lindex $chains $best_chain]
+  set index [lsearch -exact $donor $best]
+  lset chains $best_chain [lreplace $donor $index $index]
+  set members [lindex $chains $k]
+  lappend members $best
+  lset chains $k $members
+  lset chain_ends $k $best
+}
+
+# ------------------------------------------------------------------
 # Connections
 # ------------------------------------------------------------------
 
