@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD := openroad -no_splash -threads 8 -exit
 
-.PHONY: ci ci-signoff ci-early synth floorplan place cts grt route finish signoff own-checks \
+.PHONY: ci ci-signoff ci-early synth floorplan place cts grt route finish signoff own-checks own-rejects \
         ci-flow check-floorplan check-floorplan-rejects picture timing clock-report \
         gds lef liberty netlist spef sdc FORCE
 
@@ -38,11 +38,11 @@ OPENROAD := openroad -no_splash -threads 8 -exit
 # A stage is redone when the content of its inputs changes, not their
 # dates. Each hash file is rewritten only when its digest differs, and
 # each stage's hash takes in the hash of the stage before it.
-synth_inputs     = design.json $(RTL_FILES) flow/config.mk constraints/func.sdc constraints/srp.sdc
+synth_inputs     = design.json $(RTL_FILES) flow/config.mk constraints/flow.sdc constraints/srp.sdc
 floorplan_inputs = $(STAMPS)/synth.hash flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl
 place_inputs     = $(STAMPS)/floorplan.hash flow/pins.tcl flow/scan_stitch.tcl
-cts_inputs       = $(STAMPS)/place.hash flow/post_cts.tcl
+cts_inputs       = $(STAMPS)/place.hash flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl flow/clock_balance.tcl
 grt_inputs       = $(STAMPS)/cts.hash
 route_inputs     = $(STAMPS)/grt.hash flow/fill.tcl
 finish_inputs    = $(STAMPS)/route.hash
@@ -221,14 +221,20 @@ $(VIEWS)/srp_%.lib: $(STAMPS)/finish.done
 # Sign-off
 # ------------------------------------------------------------------
 
-# The project's own checks join here
-OWN_CHECKS ?=
+# The project's own checks, on the newest stage database and on the
+# parasitics that sign-off extracted
+own-checks:
+	$(MAKE) --no-print-directory -f scripts/own.mk own-checks
 
-own-checks: $(OWN_CHECKS)
+own-rejects:
+	$(MAKE) --no-print-directory -f scripts/own.mk own-rejects
 
-# Every result is rebuilt from the sources before the full run
+# Every result is rebuilt from the sources before the full run. The own
+# checks run whatever sign-off's verdict, and either failure fails.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/signoff/srp build/checks
 	$(MAKE) finish gds lef liberty netlist spef sdc
-	$(SIGNOFF) -j 8
-	$(MAKE) own-checks
+	status=0; \
+	$(SIGNOFF) -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

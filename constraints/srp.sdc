@@ -88,8 +88,14 @@ set_output_delay {*}$ring_clk_arrival -min 0.0         [get_ports ring_out]
 set half_ring_period [expr {0.5 * $ring_clk_period}]
 set_input_delay  {*}$ring_clk_arrival -max $half_ring_period [get_ports {scan_in[7]}]
 set_input_delay  {*}$ring_clk_arrival -min 0.0            [get_ports {scan_in[7]}]
-set_input_delay  {*}$ring_clk_arrival -max $half_ring_period [get_ports scan_en] -add_delay
-set_input_delay  {*}$ring_clk_arrival -min 0.0            [get_ports scan_en] -add_delay
+
+# In the flow scan_en is timed from clk alone. Its ring_clk flops are
+# then bound to one clk period by the crossing limit below, which is
+# tighter than this 20 ns budget, and the budget cannot meet that limit.
+if {![info exists flow_constraints]} {
+  set_input_delay {*}$ring_clk_arrival -max $half_ring_period [get_ports scan_en] -add_delay
+  set_input_delay {*}$ring_clk_arrival -min 0.0            [get_ports scan_en] -add_delay
+}
 set_output_delay {*}$ring_clk_arrival -max $half_ring_period [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clk_arrival -min 0.0            [get_ports {scan_out[7]}]
 

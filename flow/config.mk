@@ -25,8 +25,8 @@ ifeq ($(origin VERILOG_FILES),undefined)
 export VERILOG_FILES := $(addprefix $(SRP_ROOT)/,$(call design_key,files))
 endif
 export VERILOG_INCLUDE_DIRS := $(addprefix $(SRP_ROOT)/,$(call design_key,inc))
-export SDC_FILE             = $(SRP_ROOT)/constraints/func.sdc
-export SRP_SDC_FILE         = $(SRP_ROOT)/constraints/func.sdc
+export SDC_FILE             = $(SRP_ROOT)/constraints/flow.sdc
+export SRP_SDC_FILE         = $(SRP_ROOT)/constraints/flow.sdc
 
 # ------------------------------------------------------------------
 # Libraries and corners
@@ -124,7 +124,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRP_ROOT)/flow/scan_stitch.tcl
 
 # The kit's Liberty allows a fanout of 8, clock nets included
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+
+# A buffer every 100 um cost 0.12 ns a step on the 1 mm runs from the
+# root to the unit gates. On Metal4 a sg13g2_buf_16 drives 300 um with
+# a few picoseconds of wire delay.
+export CTS_BUF_DISTANCE       = 300
+export PRE_CTS_TCL            = $(SRP_ROOT)/flow/pre_cts.tcl
 
 # Repair waits for the port budgets of the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

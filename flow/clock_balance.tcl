@@ -1,0 +1,157 @@
+# ------------------------------------------------------------------
+# clock_balance.tcl
+# Trim the tree builder's delay chains to the deepest branch
+# ------------------------------------------------------------------
+
+# The tree builder balances each gated branch with chains of delay
+# buffers (delaybuf_*), but its own estimate of the branches below the
+# gates differs from the timer's, and some chains hold the ingest and
+# lane branches up to 0.4 ns after the deepest branch that has no chain.
+# Each chain loses the buffers that keep its sinks after that branch,
+# while its earliest flop stays within the skew aim of it. The SRAM
+# clock pins were moved ahead of their read registers on purpose, so
+# they get a bound of their own, inside the 0.6 ns skew limit.
+set skew_aim       0.50
+set macro_skew_aim 0.55
+
+set sinks [sta::all_registers -clock_pins]
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  lappend sinks {*}[get_pins -of_objects $macro -filter "name =~ *_CLK"]
+}
+
+proc driver_pin {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    return $driver
+  }
+  return ""
+}
+
+# Delay buffers from the root down to each sink, and the deepest sink
+# that has none
+set chain_of  [dict create]
+set path_of   [dict create]
+set arrival   [dict create]
+set deepest   0.0
+foreach sink $sinks {
+  set late [get_property $sink arrival_max_rise]
+  if {$late eq "" || $late eq "INF"} {
+    continue
+  }
+  set name [get_full_name $sink]
+  dict set arrival $name $late
+  set buffers {}
+  set pin $sink
+  while {[set driver [driver_pin $pin]] ne ""} {
+    set inst  [get_cells -of_objects $driver]
+    set input [get_pins -quiet -of_objects $inst -filter "lib_pin_name == A || lib_pin_name == CLK"]
+    if {[string match delaybuf_* [get_full_name $inst]]} {
+      set buffers [linsert $buffers 0 [get_full_name $inst]]
+    }
+    if {$input eq ""} {
+      break
+    }
+    set pin $input
+  }
+  dict set path_of $name $buffers
+  if {[llength $buffers] == 0 && $late > $deepest} {
+    set deepest $late
+  }
+}
+puts [format "Deepest branch without delay buffers: %.3f ns" $deepest]
+
+# A chain starts at a delay buffer whose driver is no delay buffer with a
+# single load, and runs down while each buffer drives only the next
+set block [ord::get_db_block]
+proc single_delay_load {inst_name} {
+  set net [[[ord::get_db_block] findInst $inst_name] findITerm X]
+  set loads {}
+  foreach iterm [[$net getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $loads] == 1 && [string match delaybuf_* [lindex $loads 0]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+set chains [dict create]
+dict for {name buffers} $path_of {
+  set chain_list {}
+  set current {}
+  foreach buffer $buffers {
+    lappend current $buffer
+    if {[single_delay_load $buffer] eq ""} {
+      lappend chain_list $current
+      set current {}
+    }
+  }
+  dict set chain_of $name $chain_list
+  foreach chain $chain_list {
+    dict lappend chains [lindex $chain 0] $name
+    dict set chain_members [lindex $chain 0] $chain
+  }
+}
+
+# Chains nearest the root first, each seeing what was taken above it
+set order {}
+dict for {head names} $chains {
+  set depth 0
+  foreach chain [dict get $chain_of [lindex $names 0]] {
+    if {[lindex $chain 0] eq $head} {
+      break
+    }
+    incr depth
+  }
+  lappend order [list $depth $head]
+}
+
+set removed_delay [dict create]
+set removed_count 0
+foreach item [lsort -integer -index 0 $order] {
+  set head    [lindex $item 1]
+  set members [dict get $chain_members $head]
+  set late        -1e9
+  set early       1e9
+  set early_macro 1e9
+  foreach name [dict get $chains $head] {
+    set shifted [expr {[dict get $arrival $name] - ([dict exists $removed_delay $name] ? [dict get $removed_delay $name] : 0.0)}]
+    set late [expr {max($late, $shifted)}]
+    if {[string match *_CLK $name]} {
+      set early_macro [expr {min($early_macro, $shifted)}]
+    } else {
+      set early [expr {min($early, $shifted)}]
+    }
+  }
+  set first_input [lindex [get_pins -of_objects [get_cells $head] -filter "direction == input"] 0]
+  set last_output [lindex [get_pins -of_objects [get_cells [lindex $members end]] -filter "direction == output"] 0]
+  set step [expr {([get_property $last_output arrival_max_rise] - [get_property $first_input arrival_max_rise]) / [llength $members]}]
+  set count [expr {min([llength $members], int(ceil(($late - $deepest) / $step)),
+                      int(floor(($early - ($deepest - $skew_aim)) / $step)),
+                      int(floor(($early_macro - ($deepest - $macro_skew_aim)) / $step)))}]
+  puts [format "Chain %-18s %2d buffers, flops %.3f to %.3f ns, removes %d" $head [llength $members] $early $late [expr {max($count, 0)}]]
+  if {$count <= 0} {
+    continue
+  }
+
+  # The last buffers of the chain go, and their loads move up
+  foreach buffer [lrange $members end-[expr {$count - 1}] end] {
+    set inst   [$block findInst $buffer]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed_count
+  }
+  foreach name [dict get $chains $head] {
+    dict set removed_delay $name [expr {([dict exists $removed_delay $name] ? [dict get $removed_delay $name] : 0.0) + $count * $step}]
+  }
+}
+puts "Delay buffers removed: $removed_count"
