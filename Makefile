@@ -44,7 +44,7 @@ floorplan_inputs = $(STAMPS)/synth.hash flow/tracks.tcl flow/fastroute.tcl flow/
 place_inputs     = $(STAMPS)/floorplan.hash flow/pins.tcl flow/scan_stitch.tcl
 cts_inputs       = $(STAMPS)/place.hash flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl flow/clock_balance.tcl
 grt_inputs       = $(STAMPS)/cts.hash
-route_inputs     = $(STAMPS)/grt.hash flow/fill.tcl
+route_inputs     = $(STAMPS)/grt.hash flow/fill.tcl flow/antenna.tcl
 finish_inputs    = $(STAMPS)/route.hash
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
@@ -179,7 +179,7 @@ SIGNOFF := signoff run signoff/srp.toml
 ci: ci-signoff ci-flow ci-early
 
 ci-signoff:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/signoff/ci-early

@@ -176,10 +176,15 @@ clock         period      source
 ``ring_clk``  40 ns       port ``ring_clk``, east edge, asynchronous
 ============  ==========  ================================================
 
-Gating is hierarchical. Each unit has its own gate, and below it are gates
-per lane, per column and per pipeline stage. Every gate is an
+Gating is hierarchical, with two levels at most on any path. Each unit has
+its own gate, and below it are gates per lane, per column, per valley
+register word and per pipeline stage. A column's candidate register is
+gated beside the column gate and not below it, since a third gate in series
+set the insertion delay of the first tree (4.49 ns). Every gate is an
 ``sg13g2_slgcp_1`` behind ``srp_clock_gate`` with its test enable on
-``scan_en``.
+``scan_en``. The lane-region gate is enabled by a record beat, a merge read
+or the clear pass, and for six cycles after the last of them, which covers
+the lane pipeline. Its enable comes from three flops in ``srp_control``.
 
 4.2 Crossings
 -------------
@@ -304,11 +309,27 @@ covers the middle of that edge.
 7 Clock tree
 ============
 
-A placed trunk runs from ``clk`` north in the channel between the lane
-region and the eastern region, then to the unit gates. The worst root-to-sink
-path is about 2.9 mm. Insertion delay is at most 3.0 ns and skew at most
-0.6 ns, judged over every flop and macro clock pin at every corner, the slow
-one binding, because the decoder and sequencer beside the block are balanced
+The trunk runs from ``clk`` north in the channel between the lane region
+and the eastern region, where the tree's root buffer is placed, then to the
+unit gates. The worst root-to-sink path is about 2.9 mm. The tree is built
+in four steps.
+
+1. Each clock gate is placed at the centre of the registers and gates that
+   it clocks, so that no gate spends buffer levels on distance.
+2. The tree builder inserts ``sg13g2_buf_16`` at most 300 um apart, with at
+   most eight loads a buffer (the kit's fanout limit). Clock nets are
+   routed on Metal4 and Metal5, whose resistance is a quarter of that of the
+   lower layers.
+3. Each SRAM clock pin is moved up its branch until it arrives before the
+   earliest register that takes the macro's read data.
+4. The tree builder balances gated branches with chains of delay buffers.
+   Each chain is cut back until its latest register arrives no later than
+   the deepest branch without a chain, while its earliest register stays
+   within 0.5 ns of that branch.
+
+Insertion delay is at most 3.0 ns and skew at most 0.6 ns, judged over
+every flop and macro clock pin at every corner, the slow one binding,
+because the decoder and sequencer beside the block are balanced
 to that figure. A macro clock must not arrive after the clock of its read
 register.
 

@@ -157,6 +157,8 @@ export FASTROUTE_TCL     = $(SRP_ROOT)/flow/fastroute.tcl
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(SRP_ROOT)/flow/fill.tcl
 
-# Antennas are repaired after global routing. Once the fill stands
-# there is no room for diodes, so the router's own repair is skipped.
+# Antennas are repaired after global routing, and the nets that the
+# detailed routes break again are repaired in antenna.tcl, which lifts
+# the fill for the diodes. The router's own repair has no room for them.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(SRP_ROOT)/flow/antenna.tcl
