@@ -21,8 +21,9 @@ estimate_parasitics -placement
 # The tree builder gives the SRAM clock pins a tree of their own, which
 # arrived 0.4 to 0.5 ns after the registers that take the read data.
 # Each SRAM clock pin moves up its branch, one buffer at a time, until
-# it arrives before the earliest of those registers. The buffers left
-# without loads are removed.
+# it arrives 80 ps before the earliest of those registers at the slow
+# corner. With 30 ps, one macro was 24 ps late at the fast corner in
+# run 7. The buffers left without loads are removed.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -71,7 +72,7 @@ foreach inst [$block getInsts] {
     }
     set net     [$iterm getNet]
     set arrival [late_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-    while {$arrival > $target - 0.03 && [is_clock_buffer [clock_driver $net]]} {
+    while {$arrival > $target - 0.08 && [is_clock_buffer [clock_driver $net]]} {
       set input   [[[clock_driver $net] getInst] findITerm A]
       set net     [$input getNet]
       set arrival [late_arrival [get_pins [[$input getInst] getName]/A]]
