@@ -135,8 +135,9 @@ export PRE_CTS_TCL            = $(SRP_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SRP_ROOT)/flow/post_cts.tcl
 
+# With 0.10 ns of hold margin here, hold missed by 19 ps after routing
 export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.10
+export HOLD_SLACK_MARGIN      = 0.15
 
 # Hold repair on global-route parasitics placed about two buffers a
 # minute, so repair runs once, after the tree, with the margins above

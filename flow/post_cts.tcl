@@ -100,8 +100,11 @@ while {$removed > 0} {
 }
 
 # ------------------------------------------------------------------
-# Delay chains
+# Clock fanout and delay chains
 # ------------------------------------------------------------------
+
+source $::env(SRP_ROOT)/flow/clock_fanout.tcl
+detailed_placement
 
 estimate_parasitics -placement
 source $::env(SRP_ROOT)/flow/clock_balance.tcl
@@ -115,6 +118,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing_helper
+
+# Timing repair left three signal nets above the fanout limit in run 7
+repair_design
 
 detailed_placement
 check_placement -verbose
