@@ -235,6 +235,6 @@ signoff:
 	rm -rf $(BUILD) build/signoff/srp build/checks
 	$(MAKE) finish gds lef liberty netlist spef sdc
 	status=0; \
-	$(SIGNOFF) -j 8 || status=1; \
+	$(SIGNOFF) -j 8 --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

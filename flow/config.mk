@@ -135,8 +135,9 @@ export PRE_CTS_TCL            = $(SRP_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SRP_ROOT)/flow/post_cts.tcl
 
-# With 0.10 ns of hold margin here, hold missed by 19 ps after routing
-export SETUP_SLACK_MARGIN     = 0.05
+# Sign-off read setup 0.21 ns worse than the flow on the routed block of
+# run 7, and hold missed by 19 ps with 0.10 ns of hold margin here
+export SETUP_SLACK_MARGIN     = 0.30
 export HOLD_SLACK_MARGIN      = 0.15
 
 # Hold repair on global-route parasitics placed about two buffers a

@@ -119,8 +119,10 @@ report_worst_slack -min
 
 repair_timing_helper
 
-# Timing repair left three signal nets above the fanout limit in run 7
-repair_design
+# Timing repair left three signal nets above the fanout limit in run 7,
+# and sign-off's extraction read slews up to 2% and loads up to 37% over
+# the limits that the placement estimate had met
+repair_design -slew_margin 10 -cap_margin 30
 
 detailed_placement
 check_placement -verbose

@@ -102,9 +102,43 @@ sign-off run of the next record uses:
 Hold after routing missed by 19 ps at the fast corner, with a hold margin
 of 0.10 ns at the tree stage.
 
-3 Not checked
+3 Sign-off of run 7
+===================
+
+``signoff run signoff/srp.toml`` on the database of run 7 took 27 minutes
+and passed 25 checks, among them ``drc``, ``lvs``, ``ir``, ``grid``,
+``routing``, ``equiv``, ``crossings``, ``constrained``, ``sdc`` and
+``gatesim`` (every bench run, BIST included, on the synthesized and the
+final netlist from three random starts and from all ones). It failed the
+checks below.
+
+::
+
+    FAIL  antenna      21 nets break an antenna rule
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.030513 ns, g_lane[7].u_lane.l2_address[3]
+                       to g_lane[7].u_lane.write_data[31]; 1 of 13194 endpoints miss
+                       hold/func/fast_1p32V_m40C: -0.006925 ns, u_merge.prefix[1][7]
+                       to g_store[0].u_store.u_macro/A_DIN[23]; 3 of 13169 endpoints miss
+    FAIL  clocks       slew/func/typ_1p20V_25C: 155.96 ps (at most 150), u_ingest.beat_data[12]/CLK
+    FAIL  electrical   fanout 8 pins over (clock roots at 32), slew 16 pins over by up to 2%,
+                       capacitance 3 pins over, at most 409.8 fF against 300 fF
+    ERROR record       runs/signoff.csv has no row for srp
+
+Sign-off's setup was 0.21 ns worse than the flow's final report on the
+same routed block. A scripted ECO on the routed database of run 7 was
+tried: extraction with the flow's rules, ``repair_design``, setup and hold
+repair (one setup endpoint and 11 hold endpoints, 9 buffers and 11 hold
+buffers), incremental global routing and detailed routing of the changed
+nets. The router could not read back its own stubs to the SRAM and block
+pins (``DRT-1010``, then a crash). With those nets rerouted as well, the
+first pass ended at 333,996 violations, and the attempt was stopped
+without a result. The margins moved to the tree stage instead: setup
+margin 0.30 ns, hold margin 0.15 ns, and ``repair_design`` with 10% slew
+and 30% load margins after timing repair.
+
+4 Not checked
 =============
 
-The own checks other than the clock tree, and the sign-off run, were not
-run on run 7. The clock figures use the flow's single extraction and not
-sign-off's parasitics of each corner.
+The own checks other than the clock tree were not run on run 7. The clock
+figures use the flow's single extraction and not sign-off's parasitics of
+each corner.

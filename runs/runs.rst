@@ -26,8 +26,17 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
                                                                                      687,088 um2 cells, 49.5%
 3    640c7cb     global route        -1.32     -7.16      +0.10     0         .      45,604 cells after global route   ``r03_first_clock_tree.rst``
 4    640c7cb     global route        -0.23     -0.40      -0.13     0         .      805,632 um2 cells, 52.3%          ``r03_first_clock_tree.rst``
+5    before      clock tree          -1.72     -266       +0.10     .         .      .                                 ``r04_two_gate_levels.rst``
+     84bb287
+6    before      global route        -0.42     -35.45     .         0         .      .                                 ``r04_two_gate_levels.rst``
+     e69f7ec
+7    e69f7ec     GDS                 +0.18     0.00       -0.019    0         0      46,042 cells, 793,143 um2,        ``r04_two_gate_levels.rst``
+                                                                                     52.0%
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
-Run 3 timing is after repair at the clock tree stage, with propagated clocks
-and wires estimated from placement. No run has reached detailed routing, so
-no DRC count exists yet.
+Run 3 and run 5 timing is after repair at the clock tree stage, with
+propagated clocks and wires estimated from placement. Runs 5 and 6 were made
+from scripts between two commits, as named. Run 7 timing is the flow's own
+final report on its single extraction, and its DRC count is the router's.
+Sign-off read -0.031 ns of setup and -0.007 ns of hold on the same database
+(``r04_two_gate_levels.rst``).
