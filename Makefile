@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_splash -threads 8 -exit
 
 .PHONY: ci ci-signoff ci-early synth floorplan place cts grt route finish signoff own-checks own-rejects \
-        ci-flow check-floorplan check-floorplan-rejects picture timing clock-report \
+        ci-flow check-floorplan check-floorplan-rejects picture picture-routed timing clock-report \
         gds lef liberty netlist spef sdc FORCE
 
 # ------------------------------------------------------------------
@@ -169,6 +169,9 @@ LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 picture: place
 	$(OPENROAD) <(echo "read_db $(RESULTS)/3_3_place_gp.odb; write_def $(BUILD)/srp_placed.def")
 	python3 flow/picture.py $(BUILD)/srp_placed.def $(BUILD)/srp_placed.png $(LEFS)
+
+picture-routed: finish
+	python3 flow/picture.py $(RESULTS)/6_final.def $(BUILD)/srp_routed.png $(LEFS)
 
 # ------------------------------------------------------------------
 # Continuous integration

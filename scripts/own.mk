@@ -292,22 +292,49 @@ power-ratios-rejects:
 # Supply current density
 # ------------------------------------------------------------------
 
-CURRENT_FILES ?= $(OWN_SIGNOFF)/ir/VDD.current.csv $(OWN_SIGNOFF)/ir/VSS.current.csv
+CURRENT_FILES  ?= $(OWN_SIGNOFF)/ir/VDD.current.csv $(OWN_SIGNOFF)/ir/VSS.current.csv
+CURRENT_DB     ?= $(OWN_RESULTS)/6_final.odb
+CURRENT_SHAPES ?= $(OWN_OUT)/current/supply_shapes.tsv
+CURRENT_CHECK  := python3 $(OWN_SCRIPTS)/current_density.py --lef $(OWN_TECH_LEF) --scale 1.25 --share 0.70
 
+$(CURRENT_SHAPES): $(CURRENT_DB) $(OWN_SCRIPTS)/supply_shapes.tcl
+	@mkdir -p $(@D)
+	@CURRENT_DB=$< CURRENT_SHAPES=$@.part $(OWN_OPENROAD) $(OWN_SCRIPTS)/supply_shapes.tcl > $(@D)/supply_shapes.log 2>&1 \
+	  || { tail -5 $(@D)/supply_shapes.log; echo "FAIL current density: no supply shapes from $<"; exit 1; }
+	@mv $@.part $@
+
+# The solver's currents belong to sign-off's copy of the layout, so a
+# database that differs from it is refused rather than matched
 current-density:
-	@python3 $(OWN_SCRIPTS)/current_density.py --lef $(OWN_TECH_LEF) --scale 1.25 --share 0.70 $(CURRENT_FILES)
+	@test -f $(CURRENT_DB) || { echo "FAIL current density: no routed database $(CURRENT_DB)"; exit 1; }
+	@if [ -f $(OWN_SIGNOFF)/layout/final.odb ] && ! cmp -s $(OWN_SIGNOFF)/layout/final.odb $(CURRENT_DB); then \
+	  echo "FAIL current density: $(CURRENT_DB) is not the layout sign-off solved ($(OWN_SIGNOFF)/layout/final.odb)"; exit 1; fi
+	@$(MAKE) --no-print-directory -f scripts/own.mk $(CURRENT_SHAPES)
+	@$(CURRENT_CHECK) --shapes $(CURRENT_SHAPES) $(CURRENT_FILES)
 
-# Hand-made files in the expected columns, for the check itself
+# Hand-made files, in the columns with widths and cuts and in the
+# solver's format with a small grid
 current-density-case:
-	@python3 $(OWN_SCRIPTS)/current_density.py --lef $(OWN_TECH_LEF) --scale 1.25 --share 0.70 \
-	  $(OWN_CASES)/current_VDD.csv $(OWN_CASES)/current_VSS.csv
+	@$(CURRENT_CHECK) $(OWN_CASES)/current_VDD.csv $(OWN_CASES)/current_VSS.csv
+	@$(CURRENT_CHECK) --shapes $(OWN_CASES)/current_grid_shapes.tsv $(OWN_CASES)/current_grid_VDD.csv
 
-# A rail's Via4 array with 28 cuts in place of 40
+# A rail's Via4 array with 28 cuts in place of 40, the same on a macro
+# pin in the solver's format, and a solver row on no supply shape
 current-density-rejects:
 	@mkdir -p $(OWN_OUT)
-	@if python3 $(OWN_SCRIPTS)/current_density.py --lef $(OWN_TECH_LEF) $(OWN_CASES)/current_via_over.csv \
-	      > $(OWN_OUT)/current_reject.log 2>&1; then \
+	@if $(CURRENT_CHECK) $(OWN_CASES)/current_via_over.csv > $(OWN_OUT)/current_reject.log 2>&1; then \
 	  echo "FAIL current-density-rejects: current_via_over.csv passed"; exit 1; fi
 	@grep -q '^FAIL current density: worst Via4' $(OWN_OUT)/current_reject.log \
-	  || { echo "FAIL current-density-rejects: rejected for another reason"; exit 1; }
-	@echo "PASS current-density-rejects: $$(grep -m1 '^FAIL' $(OWN_OUT)/current_reject.log)"
+	  || { echo "FAIL current-density-rejects: current_via_over.csv rejected for another reason"; exit 1; }
+	@if $(CURRENT_CHECK) --shapes $(OWN_CASES)/current_grid_few_cuts.tsv $(OWN_CASES)/current_grid_VDD.csv \
+	      > $(OWN_OUT)/current_reject_cuts.log 2>&1; then \
+	  echo "FAIL current-density-rejects: current_grid_few_cuts.tsv passed"; exit 1; fi
+	@grep -q '^FAIL current density: worst Via4' $(OWN_OUT)/current_reject_cuts.log \
+	  || { echo "FAIL current-density-rejects: current_grid_few_cuts.tsv rejected for another reason"; exit 1; }
+	@if $(CURRENT_CHECK) --shapes $(OWN_CASES)/current_grid_shapes.tsv $(OWN_CASES)/current_grid_stray_VDD.csv \
+	      > $(OWN_OUT)/current_reject_stray.log 2>&1; then \
+	  echo "FAIL current-density-rejects: current_grid_stray_VDD.csv passed"; exit 1; fi
+	@grep -q '^FAIL current density: 1 rows match no supply shape' $(OWN_OUT)/current_reject_stray.log \
+	  || { echo "FAIL current-density-rejects: current_grid_stray_VDD.csv rejected for another reason"; exit 1; }
+	@for log in current_reject current_reject_cuts current_reject_stray; do \
+	  echo "PASS current-density-rejects: $$(grep -m1 '^FAIL' $(OWN_OUT)/$$log.log)"; done
