@@ -70,9 +70,12 @@ design,bench``). The runs ``reset_clk`` and ``reset_ring`` include the cases
 of SR-2 and SR-3: the source carries on after ``rst_n`` alone, ``ring_rst_n``
 is pulsed zero to three ring cycles into the setup request that follows
 ``rst_n``, and ``rst_n`` is released while ``ring_rst_n`` is still low.
-The floorplan check runs in CI. The early sign-off run judges the
-constraints of ``shift`` and ``mbist`` but not their slack. Gate-level
-simulation, the BIST run on the final netlist, the power-ratio script and
-the insertion and skew script have not run yet, since no routed database
-exists, so DR-3 (gate-level part), DR-5, DR-6 (netlist part), DR-7 and DR-8
-are still open.
+The floorplan check runs in CI. The full sign-off runs 8 and 9 (run
+records of the first sign-off) covered the rest. Gate-level simulation from
+random and all-ones starts passed, the BIST run on the final netlist
+included (DR-3, DR-6). Timing in ``shift`` and ``mbist`` was judged at every
+corner (DR-5, DR-6), and there setup missed at one lane endpoint and hold
+at one SRAM BIST data pin, in every mode alike. The insertion and skew
+script passed at every corner (DR-8). The power-ratio script ran on the
+routed netlist and missed the ingest-only ratio (54.9% against 45%), so
+DR-7 is still open.

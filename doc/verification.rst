@@ -51,14 +51,14 @@ The power windows are the bench lines ``FIGURE ingest_only_start_ns``,
 2 Results
 =========
 
-The figures of ``signoff run signoff/srp.toml --only mutants,coverage``
-and ``--only design,bench`` on the frozen RTL (commit 84bb287) are given in
-the table below.
+The figures of the full sign-off run 8 (commit d14a6e0, with the RTL of
+the freeze at commit 84bb287) are given in the table below.
 
 =====================================  ===============  ================
 figure                                 measured         limit
 =====================================  ===============  ================
 bench runs passing                     10 of 10         every run
+``gatesim`` items passing              20 of 20         every item
 ``slice_cycles``                       4,576            at most 4,576
 ``latency_cycles``                     2,638            at most 4,740
 line coverage                          99.7%            at least 90%
@@ -68,8 +68,9 @@ mutants caught, control logic          16 of 20         at least 14
 =====================================  ===============  ================
 
 Coverage has been part of CI since the RTL freeze. The bench runs on the
-synthesized and the final netlist in the ``gatesim`` check of the full
-sign-off run, whose result is recorded in the run table.
+synthesized and the final netlist in the ``gatesim`` check, from three
+random starts and from all ones, and every run passed there in runs 8
+and 9, the memory BIST run included.
 
 3 Known misses
 ==============

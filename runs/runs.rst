@@ -32,6 +32,10 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
      e69f7ec
 7    e69f7ec     GDS                 +0.18     0.00       -0.019    0         0      46,042 cells, 793,143 um2,        ``r04_two_gate_levels.rst``
                                                                                      52.0%
+8    d14a6e0     sign-off            -0.091    -0.105     -0.006    0         0      46,709 cells, 803,991 um2,        ``r05_first_signoff.rst``
+                                                                                     52.3%
+9    a284415     sign-off            -0.095    -0.095     -0.019    0         0      46,732 cells, 804,216 um2,        ``r05_first_signoff.rst``
+                                                                                     52.3%
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with
@@ -39,4 +43,6 @@ propagated clocks and wires estimated from placement. Runs 5 and 6 were made
 from scripts between two commits, as named. Run 7 timing is the flow's own
 final report on its single extraction, and its DRC count is the router's.
 Sign-off read -0.031 ns of setup and -0.007 ns of hold on the same database
-(``r04_two_gate_levels.rst``).
+(``r04_two_gate_levels.rst``). Runs 8 and 9 are ``make signoff`` from a
+clean checkout, and their figures are sign-off's, with DRC from the kit's
+deck.
