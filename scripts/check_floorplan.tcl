@@ -410,8 +410,10 @@ for {set k 0} {$k < 8} {incr k} {
     "[llength $members] $expected flops to '$end'[expr {[llength $problems] ? ", [lrange $problems 0 4]" : ""}]"
 }
 
+# Each chain that ends on a reset flop takes one from a neighbour, so
+# lengths may spread by a few flops beyond the even split
 set clk_lengths [lsort -integer [lrange $lengths 0 6]]
-verdict [expr {[lindex $clk_lengths end] - [lindex $clk_lengths 0] <= 2}] "scan balance" \
+verdict [expr {[lindex $clk_lengths end] - [lindex $clk_lengths 0] <= 4}] "scan balance" \
   "clk chains of [lindex $clk_lengths 0] to [lindex $clk_lengths end] flops"
 verdict [expr {$chained == $scan_flops}] "scan coverage" "$chained of $scan_flops scan flops on chains"
 
