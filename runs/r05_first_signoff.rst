@@ -133,6 +133,12 @@ and a new run.
 Run 9's own checks ran with the scripts of commit a284415, and the
 current-density figure above with those of commit 93d2834 on the same
 sign-off data, since the former could not read it. No post-route ECO was
-run, and the sign-off verdict of run 9 was read against the pending list
-of commit a284415, which did not yet hold the rows for slack and
-electrical.
+run. The verdict of run 9 was read against the pending list of commit
+a284415, which did not yet hold the rows for slack and electrical.
+``signoff run signoff/srp.toml`` run again on the same build with the
+pending list of commit ec8311a ended:
+
+::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF OPEN srp (not signed off): 28 passed; open: slack, electrical

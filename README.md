@@ -18,7 +18,8 @@ BIST included) and clock limits passed. Setup missed by 95 ps at one
 endpoint, hold by 19 ps at one SRAM BIST pin, and the slew and load limits
 at four pins. The project's own checks miss the ingest-only power ratio
 and the supply current density. Every miss stands in `signoff/pending`
-with its figure, and `runs/r05_first_signoff.rst` records the run.
+with its figure, and `signoff` run again on that build with the list gives
+`SIGNOFF OPEN`. `runs/r05_first_signoff.rst` records both runs.
 
 The RTL is frozen at commit 84bb287. A later RTL change needs a reason from
 a report, a review finding or a failing test, written in its commit.
