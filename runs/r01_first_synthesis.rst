@@ -30,7 +30,7 @@ The lines below are from ``synth_stat.txt`` and the placement log.
 2 Diagnosis and decision
 ========================
 
-The plan asks for about 31,000 placed instances, and ``COLUMNS`` may be 4
+The specification asks for about 31,000 placed instances, and ``COLUMNS`` may be 4
 to 8. Every column removed saves about 3,200 cells, so four columns, the
 smallest setting, lands nearest. At four columns a pick takes at most 61
 cycles and the search of a slice at most about 3,930 cycles, which still

@@ -31,7 +31,7 @@ Setup at the slow corner after global placement, with ideal clocks:
     Endpoint: u_search.load_q[1]$_DFF_PN0_
 
 The lane read path, from a lane macro through B_DOUT to its read register,
-has 0.799 ns of slack, close to the 0.8 ns that the plan derives.
+has 0.799 ns of slack, close to the 0.8 ns that the specification derives.
 
 The floorplan check passed (macro rows and orientations, keep-outs, pin
 sides, layers, five taps a rail), ``check_power_grid`` passed on VDD and

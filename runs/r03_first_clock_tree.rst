@@ -86,7 +86,7 @@ Larger buffer spacing and clusters, balancing by levels, copies of each
 gate beside its sinks, gates moved to their sinks and clock wires estimated
 on Metal4 all left the insertion above 4.2 ns. The fix needs one gate level
 fewer in the search side of the RTL, or a placed trunk with its own
-balancing, and the plan's trunk up the channel is not built yet. Moving
+balancing, and the specification's trunk up the channel is not built yet. Moving
 each SRAM clock pin up to the first buffer below its gate made nine of ten
 macros clock before their read registers, but widened the skew to 1.28 ns.
 
