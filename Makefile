@@ -39,7 +39,7 @@ OPENROAD := openroad -no_splash -threads 8 -exit
 # dates. Each hash file is rewritten only when its digest differs, and
 # each stage's hash takes in the hash of the stage before it.
 synth_inputs     = design.json $(RTL_FILES) flow/config.mk constraints/flow.sdc constraints/srp.sdc
-floorplan_inputs = $(STAMPS)/synth.hash flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
+floorplan_inputs = $(STAMPS)/synth.hash flow/layer_rc.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl
 place_inputs     = $(STAMPS)/floorplan.hash flow/pins.tcl flow/scan_stitch.tcl
 cts_inputs       = $(STAMPS)/place.hash flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl flow/clock_fanout.tcl flow/clock_balance.tcl
@@ -56,7 +56,7 @@ $(STAMPS)/finish.hash: $(STAMPS)/route.hash
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@( sha256sum $(wildcard $($*_inputs)); echo "$(CELL_AREA_UM2) $(RTL_FILES)" ) | sha256sum > $@.next
+	@( sha256sum $(wildcard $($*_inputs)); echo "$(RTL_FILES)" ) | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$* inputs changed"; fi
 
 # ------------------------------------------------------------------

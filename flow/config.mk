@@ -46,6 +46,9 @@ export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib \
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire and via resistance as sign-off extracts them
+export LAYER_PARASITICS_FILE = $(SRP_ROOT)/flow/layer_rc.tcl
+
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
@@ -63,25 +66,19 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ------------------------------------------------------------------
 
-# Standard-cell area in um2 at global placement, measured on the first
-# full pass (scan flops, ties and placement buffers included), and the
-# growth that the clock tree and timing repair add before routing. The
-# outline holds 52% on the routed block; reset both at RTL freeze.
-CELL_AREA_UM2   ?= 687000
-CELL_GROWTH      = 1.15
-MACRO_AREA_UM2   = 1364641
-UTILIZATION      = 0.52
-ASPECT_RATIO     = 1.6
+# The outline was fixed at RTL freeze. 804,216 um2 of routed standard
+# cells and 1,364,641 um2 of macros at 52% and 1.6:1 give a core of
+# 5,382 sites by 427 rows. Margins are whole sites and rows, so tracks
+# at the die origin line up with the cells.
+SITE_WIDTH  = 0.48
+ROW_HEIGHT  = 3.78
+CORE_SITES  = 5382
+CORE_ROWS   = 427
+MARGIN_X    = 10.08
+MARGIN_Y    = 11.34
 
-# Margins are whole sites and rows, so tracks at the die origin line up
-# with the cells
-SITE_WIDTH       = 0.48
-ROW_HEIGHT       = 3.78
-MARGIN_X         = 10.08
-MARGIN_Y         = 11.34
-
-CORE_WIDTH  := $(shell awk 'BEGIN { w = sqrt(($(CELL_AREA_UM2) * $(CELL_GROWTH) + $(MACRO_AREA_UM2)) / $(UTILIZATION) * $(ASPECT_RATIO)); printf "%.2f", int(w / $(SITE_WIDTH) + 0.5) * $(SITE_WIDTH) }')
-CORE_HEIGHT := $(shell awk 'BEGIN { h = ($(CELL_AREA_UM2) * $(CELL_GROWTH) + $(MACRO_AREA_UM2)) / $(UTILIZATION) / $(CORE_WIDTH); printf "%.2f", int(h / $(ROW_HEIGHT) + 0.5) * $(ROW_HEIGHT) }')
+CORE_WIDTH  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SITES) * $(SITE_WIDTH) }')
+CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_ROWS) * $(ROW_HEIGHT) }')
 
 export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) \
                    $(shell awk 'BEGIN { printf "%.2f %.2f", $(MARGIN_X) + $(CORE_WIDTH), $(MARGIN_Y) + $(CORE_HEIGHT) }')

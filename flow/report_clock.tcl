@@ -20,7 +20,7 @@ foreach {corner suffix sram_suffix} {
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 report_worst_slack -max

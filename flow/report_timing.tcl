@@ -14,7 +14,7 @@ read_liberty $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram_lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 
 # Wires count only once cells have places
 if {[string match 3_* $stage]} {

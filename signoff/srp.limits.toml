@@ -87,3 +87,16 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_slice_cycles"
 max    = 4576
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Fixed at RTL freeze: 804,216 um2 of routed standard cells and
+# 1,364,641 um2 of macros at 52% give a 1.6:1 core of 2,583.36 x
+# 1,614.06 um (5,382 sites by 427 rows); with 10.08 and 11.34 um
+# margins the die is 2,603.52 x 1,636.74 um, 4,261,285 um2, +/- 0.5%
+[[goal]]
+figure = "die_area_um2"
+min    = 4240000
+max    = 4283000

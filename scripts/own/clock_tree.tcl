@@ -62,7 +62,7 @@ if {$spef ne ""} {
   read_spef $spef
   set wires "extracted ([file tail $spef])"
 } elseif {[string match *.odb $input]} {
-  source $platform/setRC.tcl
+  source flow/layer_rc.tcl
   estimate_parasitics -placement
   set wires "estimated from placement"
 } else {

@@ -33,7 +33,7 @@ if {$spef ne ""} {
   }
   read_spef $spef
 } else {
-  source $platform/setRC.tcl
+  source flow/layer_rc.tcl
   estimate_parasitics -placement
 }
 
