@@ -40,7 +40,7 @@ The units are listed in data-flow order in the table below.
 unit                   module                             function
 =====================  =================================  =====================================================
 ingest                 ``srp_ingest``                     skid buffer, beat count, first-beat alignment
-histogram lane x8      ``srp_lane``                       one record a cycle, read-modify-write with forwarding
+histogram lane x8      ``srp_lane``                       read-modify-write of one record a cycle
 merge                  ``srp_merge``                      sum of eight lanes, prefix sums, lane clear
 stores x2              ``srp_sram_1p``                    cumulative counts of one slice, ping-pong
 control                ``srp_control``                    slice sequencing, clear pass, BIST drain, status
@@ -63,16 +63,49 @@ macro has no conflict handling, and its read data arrives 6.56 to 6.65 ns
 after the clock at the slow corner (about 6.96 ns with the 5% derate), so the
 read data goes straight into a register beside the B_DOUT pins.
 
-The lane pipeline has three stages: L0 drives the address to port B, L1 has
-the read in flight, and L2 selects the forwarded or the read count and
-increments it. The new count is written through port A from a register one
-cycle later, so that no incrementer output reaches the macro pins. A read can
-therefore miss up to three newer updates of its address, the oldest of which
-is written on the same edge as the read. Three forwarding registers hold the
-last three updates, and a record whose address matches one of them takes the
-newest matching count. The loop from a forwarding register through the
-address-match mux and the 16-bit incrementer back to that register closes in
-one cycle. A lane count stays at or below 4,096.
+The lane pipeline has three stages. L0 drives the address to port B, L1 has
+the read in flight and captures the word, and L2 forms the new word and
+writes it through port A at the end of the same cycle. Port A's data setup
+is negative (about -0.9 ns at the slow corner) and its hold about 1.0 ns, so
+the word is driven to A_DIN from the L2 logic without a write register. An
+operation is a record, or a merge or clear read. Operation k reads on the
+edge that ends L0 and operation j writes on the edge that ends its L2, two
+edges later. The read of k therefore sees every write up to operation k - 3,
+misses the write of k - 1, and meets the write of k - 2 on its own edge,
+where the macro gives no defined data. The table below gives how L2 forms
+each half h of the word (h = 0 for bits 15:0, 1 for bits 31:16).
+
+=================================  ================================================
+case                               value of half h in L2
+=================================  ================================================
+k - 2 has another address          base = read word, half h
+k - 2 has the same address         base = word that k - 2 wrote, half h
+k - 1 is a merge or clear of the   sum = 0
+same address
+otherwise                          sum = base + (1 if k - 1 is a record of the
+                                   same address and class h, else 0)
+record k of class h                written half h = sum + 1, other half = sum
+merge or clear read k              merge data = sum, written word = 0
+=================================  ================================================
+
+The two address compares are registered. While k - 2 is in L2 and k in L0,
+``l0_address`` is compared with ``l2_address``. On a match, the word that
+k - 2 writes is captured in one of two collision registers, chosen by the
+parity of the cycle, and the match flag travels with k to L2, where the
+register of the same parity gives the base. Two registers are needed because
+back-to-back updates of one bin match on every cycle, and each word is held
+for two cycles. The collision registers are clocked only on a match, through
+their own clock gates. The second compare, of ``l1_address`` with
+``l2_address`` while k is in L1, gives the k - 1 flags (same-address record
+of class 0, of class 1, or a clear) into L2. L2 has no feedback path from
+its own output, so the update of a lane is a select and a 16-bit add of 0 to
+2 after the read register, and a lane count stays at or below 4,096.
+
+Only the stage registers, the compare flags and the 32-bit read register are
+clocked in every cycle of ingest, about 74 flops a lane. The collision
+registers hold a whole word, because operation k - 2 may have another class
+than k, and the half it did not change must still be known on the edge on
+which the macro gives no data.
 
 A merge read is the same pipeline operation as a record, with zero as the
 written value, so merge reads see every update and clears use the same port A
@@ -180,7 +213,9 @@ Gating is hierarchical, with two levels at most on any path. Each unit has
 its own gate, and below it are gates per lane, per column, per valley
 register word and per pipeline stage. A column's candidate register is
 gated beside the column gate and not below it, since a third gate in series
-set the insertion delay of the first tree (4.49 ns). Every gate is an
+set the insertion delay of the first tree (4.49 ns). In the same way the
+two collision registers and the merge capture register of a lane are gated
+beside the lane gate. Every gate is an
 ``sg13g2_slgcp_1`` behind ``srp_clock_gate`` with its test enable on
 ``scan_en``. The lane-region gate is enabled by a record beat, a merge read
 or the clear pass, and for six cycles after the last of them, which covers
