@@ -277,6 +277,8 @@ power-ratios:
 	  awk -v share="$${share:-0}" 'BEGIN{exit !(share >= 95.0)}' \
 	    || { echo "FAIL power ratios: $$window activity below 95% of pins"; exit 1; }; \
 	done
+	@python3 $(OWN_SCRIPTS)/power_breakdown.py $(POWER_NETLIST) $(foreach window,$(POWER_WINDOWS),$(POWER_WORK)/windows/$(window).tsv) \
+	  > $(POWER_WORK)/breakdown.txt || { cat $(POWER_WORK)/breakdown.txt; exit 1; }
 	@python3 $(OWN_SCRIPTS)/power_ratios.py $(POWER_WORK)/windows
 
 # Idle at 30% of full load

@@ -42,3 +42,11 @@ report_activity_annotation
 
 report_power -digits 6
 report_power -digits 6 -format json > $report
+
+# Power of every instance, for the breakdown by unit
+set instances [open [file rootname $report].tsv w]
+foreach inst [get_cells *] {
+  set power [sta::instance_power $inst [sta::cmd_scene]]
+  puts $instances [join [list [get_full_name $inst] [get_property [get_lib_cells -of_objects $inst] name] {*}$power] \t]
+}
+close $instances
