@@ -43,7 +43,7 @@ floorplan_inputs = $(STAMPS)/synth.hash flow/layer_rc.tcl flow/tracks.tcl flow/f
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl
 place_inputs     = $(STAMPS)/floorplan.hash flow/pins.tcl flow/scan_stitch.tcl
 cts_inputs       = $(STAMPS)/place.hash flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl flow/clock_fanout.tcl flow/clock_balance.tcl
-grt_inputs       = $(STAMPS)/cts.hash
+grt_inputs       = $(STAMPS)/cts.hash flow/grt_repair.tcl
 route_inputs     = $(STAMPS)/grt.hash flow/fill.tcl flow/antenna.tcl
 finish_inputs    = $(STAMPS)/route.hash
 

@@ -43,7 +43,8 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib \
                               $(SRAM_VIEWS)/lib/$(STORE_SRAM)_typ_1p20V_25C.lib
 
-export CORNERS   = slow fast
+# Sign-off checks hold at the typical corner too
+export CORNERS   = slow typ fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Wire and via resistance as sign-off extracts them
@@ -132,14 +133,16 @@ export PRE_CTS_TCL            = $(SRP_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SRP_ROOT)/flow/post_cts.tcl
 
-# Sign-off read setup 0.21 ns worse than the flow on the routed block of
-# run 7, and hold missed by 19 ps with 0.10 ns of hold margin here
-export SETUP_SLACK_MARGIN     = 0.30
-export HOLD_SLACK_MARGIN      = 0.15
+# Margins of the repair after the tree. The estimates carry sign-off's
+# capacitance scale, and repair runs again after global routing
+# (grt_repair.tcl), so the margins only cover the detours of routing.
+export SETUP_SLACK_MARGIN     = 0.20
+export HOLD_SLACK_MARGIN      = 0.10
 
-# Hold repair on global-route parasitics placed about two buffers a
-# minute, so repair runs once, after the tree, with the margins above
+# The stock repair after global routing is replaced by grt_repair.tcl,
+# which repairs setup and hold with margins of its own
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(SRP_ROOT)/flow/grt_repair.tcl
 
 # ------------------------------------------------------------------
 # Routing layers

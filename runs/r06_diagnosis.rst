@@ -121,8 +121,8 @@ hold and repair buffers of the lanes draw 1.4 mW together. The register and
 clock-tree power follows the count of flops clocked in every cycle, so the
 specification's new lane, with about 74 clocked flops a lane in place of
 220, is the fix. With the lane's register and tree power scaled by that
-count, the ingest-only window is estimated at about 15 mW, or about 40% of
-full load.
+count (74/220), the ingest-only window is estimated at about 13.4 mW and
+full load at about 35.5 mW, a ratio of about 38%.
 
 The timing repair buffers of run 9 are listed by kind in the table below
 (from the flow's logs and the cell names of ``6_final.odb``).

@@ -1,0 +1,39 @@
+# ------------------------------------------------------------------
+# grt_repair.tcl
+# Slew, load and timing repair on global-route parasitics
+# ------------------------------------------------------------------
+
+# Setup read 0.56 ns worse at global route than after the tree in run 9,
+# with no repair between there and sign-off. Repair runs again here on
+# the router's wires, so that detailed routing starts from met timing.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------
+# Slew and load
+# ------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 30
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.10 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_tns
+report_worst_slack -max
+report_worst_slack -min
