@@ -196,14 +196,105 @@ same handshake. Every crossing is a synchronizer, a reset synchronizer, or
 data qualified by one of them.
 
 The held setup bus has no reset, so ``ring_rst_n`` cannot tear a word that
-``clk`` is capturing. Its valid bit has no asynchronous reset either. It is
-cleared on ``ring_clk`` in the first cycle after the ring reset is released,
-when the minimum reset length has already ended any capture on the ``clk``
-side, and a transfer with the bit clear gives the defaults. A setup-needed
+``clk`` is capturing. Its valid and ``bist_run`` bits have no asynchronous
+reset either. They are cleared on every ``ring_clk`` edge while the ring
+reset is asserted and on the first edge after its release, and a transfer
+with the valid bit clear gives the defaults. A capture that is already
+strobed when the ring reset asserts ends at most four ``clk`` periods
+(33.3 ns) after the request toggle, before the next ``ring_clk`` edge at
+40 ns, so no change of the held word meets it. This holds only while four
+``clk`` periods are shorter than one ``ring_clk`` period. A setup-needed
 flag in the ``clk`` domain is set only by ``rst_n`` and cleared only by a
 landed transfer. The ring side sends a transfer whenever it sees the flag,
 after every update and after its own reset, so a ring reset during the
 request after ``rst_n`` cannot leave the engine waiting.
+
+4.2.1 Reset assertion at the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every reset asserts at once and is released on its clock. A flop that stays
+out of a reset while part of its input cone is cleared by it therefore sees
+an asynchronous change when that reset asserts. In the ring this happens at
+five places.
+
+- The setup capture strobe ``take_q`` in ``srp_ring_bridge`` is reset by
+  ``rst_n`` only. Its input is the exclusive-or of the request synchronizer
+  and its delay flop, which are also cleared by ``ring_rst_n`` through
+  ``u_ring_reset_clk``. A ring reset that asserts in the ``clk`` cycle in
+  which a request toggle is detected, or while both flops hold 1 (a glitch),
+  can leave the strobe metastable. The strobe drives the enable latch of the
+  setup clock gate and ``setup_landed``.
+- The status capture strobe ``status_take_q`` in ``srp_ring_node`` is reset
+  by ``rst_n`` only, through ``u_main_reset``, while its synchronizer and
+  delay flop are also cleared by ``ring_rst_n`` through ``u_ring_reset``. The
+  strobe selects the load of the 32 ``status_q`` flops.
+- The setup register, pending register and send flag of the ring node are
+  not reset by ``rst_n``, but the transfer state that they depend on is
+  (launch and request flops, acknowledge and landed synchronizers,
+  ``ready_q``). When ``rst_n`` asserts at the ``ring_clk`` edge of an update
+  made during a transfer, or of the load of a pending word, each bit of the
+  setup register can take the old or the new word.
+- The ring register is not reset by ``rst_n`` but loads ``status_q``, which
+  is. A ``ring_capture`` at the edge where ``rst_n`` asserts can load a mix
+  of the last status word and zero.
+- The enable of the status clock gate is cleared by either reset, so the
+  status hold register can be left torn. It is renewed before the next
+  request toggle, and the ring never takes the torn word.
+
+A strobe that resolves to either value is harmless, because the held word
+is whole. If the setup strobe is still unresolved when the gate latch
+closes, the setup registers can take a word that mixes the active setup and
+the held one. The ring reset that caused it is always followed by a new
+transfer, which lands within 8 ``ring_clk`` cycles of the release with the
+defaults or a newer update. Only a search that starts in between runs on
+the mixed threshold. A late status strobe mixes two
+snapshots in one status word until the next snapshot. A mixed ring register
+gives one wrong status read. A torn setup register in the ring node does not
+recover by itself. It is sent after ``rst_n`` as a valid word and stays
+until the next update.
+
+The mean time between failures of a strobe is
+
+    MTBF = exp(t_r / tau) / (T_w x f_clock x f_reset),
+
+with t_r the settling time, which is the slow-corner setup slack of the
+strobe's worst path in sign-off (the period less clock-to-output, setup,
+0.25 ns uncertainty, and the clock skew and derate to the next stage). The
+kit's Liberty and documents give no metastability data, so the resolution
+window T_w and the time constant tau are assumed values for an sg13g2 flop
+at the slow corner, chosen on the high side. A reset is expected once per power-up or error
+recovery, and one a second is used as a bound. The figures are given in the
+table below.
+
+======================================  ================  ================  ===========
+figure                                  setup strobe      status strobe     source
+======================================  ================  ================  ===========
+clock of the strobe                     ``clk``           ``ring_clk``      RTL
+f_clock                                 120 MHz           25 MHz            clock table
+reset that makes the event              ``ring_rst_n``    ``ring_rst_n``    RTL
+f_reset                                 1 /s              1 /s              assumed
+T_w                                     100 ps            100 ps            assumed
+tau                                     50 ps             50 ps             assumed
+clock-to-output of the strobe           0.44 ns           0.42 ns           STA
+setup of the next stage                 0.26 ns (gate)    0.37 ns           STA
+t_r                                     6.62 ns           37.29 ns          STA
+resets in the window, T_w x f_clock     1.2%              0.25%             derived
+events, T_w x f_clock x f_reset         0.012 /s          0.0025 /s         derived
+MTBF                                    3 x 10^59 s       above 10^300 s    derived
+tau for an MTBF of 10 years             0.44 ns           2.7 ns            derived
+======================================  ================  ================  ===========
+
+The torn setup register of the ring node needs no metastability. Its odds
+are the tear window (taken as 0.5 ns) over the ``ring_clk`` period, about
+1.25% of the ``rst_n`` assertions that meet such an update or load. A write
+through the ring takes 33 ``ring_clk`` cycles and a transfer at most 8, so
+an update meets a transfer only within 8 cycles of a reset release or of
+the clear that follows a BIST request. Even without that condition, one
+uncoordinated update and one ``rst_n`` a second give a rate below
+1.25% x 40 ns x 1 /s x 1 /s, or 5 x 10^-10 /s (an MTBF above 60 years).
+The RTL is not changed for these cases, since the strobes' MTBF lies far
+beyond any product life and the torn word needs an update that meets both
+a transfer and the assertion of ``rst_n``.
 
 4.3 Resets
 ----------

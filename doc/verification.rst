@@ -113,11 +113,14 @@ The following weaknesses are known and not covered by any run:
   gated clock would keep their power-up value. The bench therefore pulses
   both resets twice at start-up. Silicon resets asynchronously and does not
   need this.
-- The capture strobes of the two crossings are registered one stage after
-  their synchronizers, so a reset of the other domain that asserts near an
-  edge can only capture a whole held word. That register can go metastable
-  on such an edge, with the odds of a one-flop synchronizer. Reset-domain
-  crossings are not judged by sign-off.
+- A reset asserts at once, and some flops of the ring stay out of a reset
+  that clears part of their input cone. The two capture strobes can go
+  metastable when ``ring_rst_n`` asserts, and the setup register and the
+  ring register of the ring node can be torn when ``rst_n`` asserts at an
+  update or a capture. The sites, outcomes and rates are given in the
+  specification, section 4.2.1 (Reset assertion at the crossings). Only the
+  torn setup register does not recover by itself. Reset-domain crossings
+  are not judged by sign-off, and the bench cannot show metastability.
 - The mutant 17 check (ring side keeping its handshake through ``rst_n``)
   depends on the phase of the reset, and fails in only some of its passes.
 - The bench accepts ``in_ready`` rising up to four cycles after the 480
