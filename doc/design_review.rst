@@ -14,6 +14,10 @@ The specification was read against the requirements by readers who had no
 part in it. They worked concrete cases through it and reported only faults that they
 could show with a failing case. A second reading added the cases SR-1 to
 SR-6. Each fault was fixed in the specification before the RTL was written.
+The lane was changed after the RTL freeze, to lower the ingest-only power
+and to remove the loop of its update, and the changed specification was
+read once more, which added LR-1 to LR-6. They were fixed in the
+specification before the new lane's RTL was merged.
 The tests named below are runs of the testbench (``+test=NAME``) or steps of
 the flow, and section 3 states which of them have run.
 
@@ -60,6 +64,23 @@ SR-5   medium    A BIST request in mid-slice either deadlocked or       The open
                  corrupted the slice.                                   finish, and then BIST runs.
 SR-6   low       The slice to which a new threshold applies was         The threshold is copied when the search of a slice       ``ring``
                  undefined.                                             starts.
+LR-1   high      The hazard table counted operations. In a, idle, a     Hazards are counted in pipeline slots, and an empty      ``backpressure``, ``workload``
+                 the second a read on the edge on which the first       slot matches nothing. Both compares are qualified by     (gaps between beats),
+                 wrote, and a, idle, idle, a counted the first twice.   the valid bits of both stages.                           lane assertion
+LR-2   medium    With the registered match flag as the gate enable,     The gate enable of the collision register is the         ``extremes`` (one-bin valleys),
+                 a, b, a, b captured the wrong word, and one bin run    compare of L0 and L2 in the same cycle, and only the     lane assertion
+                 of four ended at 6.                                    flag that travels to L2 is registered.
+LR-3   low       A lane gate enabled only by operations closed at the   The lane gate also follows ``clock_hold``, and the       ``bist`` on RTL and netlist
+                 start of BIST, so March writes were not clocked and    macro clock and read register stay under it.
+                 good macros failed.
+LR-4   low       A parity flop without reset stays unknown, and the     Valid bits, match and k - 1 flags and the parity flop    four-state run after reset
+                 first k - 2 match after reset gave an unknown count.   are reset by ``rst_n``.                                  (own script)
+LR-5   low       The latency from a merge read to its sum was not       The specification gives the cycle of each stage and of   ``extremes``, ``workload``
+                 given, so a lane without an L0 register would shift    the merge capture (m + 4).
+                 every store word by one bin.
+LR-6   low       The loop from a collision register through the add     The loop is named, and the collision register takes its  sign-off timing
+                 back to it was denied, and a hold buffer on A_DIN      input ahead of any hold buffer on A_DIN.
+                 could land inside it.
 =====  ========  =====================================================  =======================================================  ===============================
 
 3 Status

@@ -63,49 +63,71 @@ macro has no conflict handling, and its read data arrives 6.56 to 6.65 ns
 after the clock at the slow corner (about 6.96 ns with the 5% derate), so the
 read data goes straight into a register beside the B_DOUT pins.
 
-The lane pipeline has three stages. L0 drives the address to port B, L1 has
-the read in flight and captures the word, and L2 forms the new word and
-writes it through port A at the end of the same cycle. Port A's data setup
-is negative (about -0.9 ns at the slow corner) and its hold about 1.0 ns, so
-the word is driven to A_DIN from the L2 logic without a write register. An
-operation is a record, or a merge or clear read. Operation k reads on the
-edge that ends L0 and operation j writes on the edge that ends its L2, two
-edges later. The read of k therefore sees every write up to operation k - 3,
-misses the write of k - 1, and meets the write of k - 2 on its own edge,
-where the macro gives no defined data. The table below gives how L2 forms
-each half h of the word (h = 0 for bits 15:0, 1 for bits 31:16).
+The lane pipeline has three stages, each a register. An operation is a
+record (one outside every valley is none), or a merge or clear read. One
+that is presented in cycle m is in L0 in cycle m + 1, where its address
+drives port B, the macro reads on the edge that ends m + 1, L1 captures the
+word in the register beside B_DOUT on the edge that ends m + 2, and L2 forms
+the new word in m + 3 and writes it through port A on the edge that ends
+m + 3. Port A's data setup is negative (-0.9 ns at the slow corner, -0.3 ns
+at the fast one) and its hold 1.0 ns at the slow corner (0.4 ns at the fast
+one), so the word is driven to A_DIN from the L2 logic without a write
+register. A merge read's sum is held in the merge capture register in
+m + 4. Records and merge reads take the same path, so they reach the macro
+in the order in which they were presented.
+
+The hazards are counted in pipeline slots, not in operations. While
+operation k is in L0, the slot in L1 is called k - 1 and the slot in L2
+k - 2, and an empty slot matches nothing. The read of k misses the write
+of the operation in slot k - 1 and meets the write of the one in slot
+k - 2 on its own edge, where the macro gives no defined data. It sees every
+older write. The table below gives how L2 forms each half h of the word of
+k (h = 0 for bits 15:0, 1 for bits 31:16).
 
 =================================  ================================================
 case                               value of half h in L2
 =================================  ================================================
-k - 2 has another address          base = read word, half h
-k - 2 has the same address         base = word that k - 2 wrote, half h
-k - 1 is a merge or clear of the   sum = 0
-same address
-otherwise                          sum = base + (1 if k - 1 is a record of the
-                                   same address and class h, else 0)
+slot k - 2 holds no operation of   base = read word, half h
+the same address
+slot k - 2 holds one of the same   base = word that it wrote, half h
+address
+slot k - 1 holds a merge or clear  sum = 0
+read of the same address
+otherwise                          sum = base + (1 if slot k - 1 holds a record of
+                                   the same address and class h, else 0)
 record k of class h                written half h = sum + 1, other half = sum
 merge or clear read k              merge data = sum, written word = 0
 =================================  ================================================
 
-The two address compares are registered. While k - 2 is in L2 and k in L0,
-``l0_address`` is compared with ``l2_address``. On a match, the word that
-k - 2 writes is captured in one of two collision registers, chosen by the
-parity of the cycle, and the match flag travels with k to L2, where the
-register of the same parity gives the base. Two registers are needed because
-back-to-back updates of one bin match on every cycle, and each word is held
-for two cycles. The collision registers are clocked only on a match, through
-their own clock gates. The second compare, of ``l1_address`` with
-``l2_address`` while k is in L1, gives the k - 1 flags (same-address record
-of class 0, of class 1, or a clear) into L2. L2 has no feedback path from
-its own output, so the update of a lane is a select and a 16-bit add of 0 to
-2 after the read register, and a lane count stays at or below 4,096.
+The compares use the stage registers and their valid bits. In the cycle in
+which k is in L0 and slot k - 2 in L2, ``l0_address`` is compared with
+``l2_address``, and on a match the enable of the collision register of the
+cycle's parity is raised in that cycle, so that the register captures the
+word that slot k - 2 writes on the edge that ends it. The match flag is
+registered and travels with k to L2, where the register of the same parity
+gives the base. Two registers are needed because back-to-back updates of
+one bin match in every cycle, and each word is held for two cycles. The
+collision registers are clocked only on a match, through their own clock
+gates, and take their input ahead of any hold buffer on A_DIN. The second
+compare, of ``l1_address`` with ``l2_address`` in the cycle in which k is in
+L1, gives the registered k - 1 flags (same-address record of class 0, of
+class 1, or a clear). The only loop is the collision register through the
+base select, the add and the clear select back to that register, on a run
+of one bin. It has no compare, so the update of a lane is a select and a
+16-bit add of 0 to 2 after the read register, and a lane count stays at or
+below 4,096.
 
+The stage valid bits, the match and k - 1 flags and the parity flop are
+reset by ``rst_n``. The stage addresses, the read register and the
+collision registers are not, since they are used only under a valid bit or
+a flag. The lane gate is enabled by an operation in any stage and by
+``clock_hold``, which ``srp_control`` raises through reset, the clear pass
+and BIST, and the macro clock and the read register stay under that gate.
 Only the stage registers, the compare flags and the 32-bit read register are
 clocked in every cycle of ingest, about 74 flops a lane. The collision
-registers hold a whole word, because operation k - 2 may have another class
-than k, and the half it did not change must still be known on the edge on
-which the macro gives no data.
+registers hold a whole word, because the operation in slot k - 2 may have
+another class than k, and the half that it did not change must still be
+known on the edge on which the macro gives no data.
 
 A merge read is the same pipeline operation as a record, with zero as the
 written value, so merge reads see every update and clears use the same port A
