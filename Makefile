@@ -191,34 +191,164 @@ ci-early: place
 # Hand-off views
 # ------------------------------------------------------------------
 
-VIEWS := $(BUILD)/views
+# Every view comes from VIEW_DB and from the GDS and SPEF that the flow
+# wrote beside it. The flow's own database is brought up to date first;
+# another one, such as an ECO's, is taken as it stands.
+VIEW_DB       ?= $(RESULTS)/6_final.odb
+VIEW_GDS      := $(VIEW_DB:.odb=.gds)
+VIEW_SPEF     := $(VIEW_DB:.odb=.spef)
+VIEW_STAGE    := $(if $(filter $(RESULTS)/6_final.odb,$(VIEW_DB)),$(STAMPS)/finish.done)
+VIEW_INPUTS   := $(VIEW_DB) $(VIEW_STAGE) flow/write_views.tcl
+VIEWS         := $(BUILD)/views
+VIEW_CORNERS  := slow typ fast
+VIEW_MODES    := func shift mbist
+VIEW_OPENROAD := openroad -no_splash -threads 2 -exit
 
+ifneq ($(VIEW_STAGE),)
+$(VIEW_DB) $(VIEW_GDS) $(VIEW_SPEF): $(VIEW_STAGE) ;
+endif
+
+.PHONY: views read-views view-rejects view-tables
+
+views:   gds lef liberty netlist spef sdc
 gds:     $(VIEWS)/srp.gds
-netlist: $(VIEWS)/srp.v
-spef:    $(VIEWS)/srp.spef
-sdc:     $(VIEWS)/srp.sdc
 lef:     $(VIEWS)/srp.lef
-liberty: $(VIEWS)/srp_slow.lib $(VIEWS)/srp_fast.lib $(VIEWS)/srp_typ.lib
+liberty: $(VIEW_CORNERS:%=$(VIEWS)/srp_%.lib)
+netlist: $(VIEWS)/srp.v
+spef:    $(VIEW_CORNERS:%=$(VIEWS)/srp_%.spef)
+sdc:     $(VIEW_MODES:%=$(VIEWS)/srp_%.sdc)
 
-$(VIEWS)/srp.gds:  $(STAMPS)/finish.done ; @mkdir -p $(@D); cp $(RESULTS)/6_final.gds $@
-$(VIEWS)/srp.v:    $(STAMPS)/finish.done ; @mkdir -p $(@D); cp $(RESULTS)/6_final.v $@
-$(VIEWS)/srp.spef: $(STAMPS)/finish.done ; @mkdir -p $(@D); cp $(RESULTS)/6_final.spef $@
-
-$(VIEWS)/srp.lef: $(STAMPS)/finish.done
+$(VIEWS)/srp.gds: $(VIEW_GDS) $(VIEW_STAGE)
 	@mkdir -p $(@D)
-	VIEW=lef VIEW_FILE=$@ $(OPENROAD) -log $(VIEWS)/srp_lef.log flow/write_views.tcl
+	cp $(VIEW_GDS) $@
 
-# Functional mode on the routed block, with the reference pins that the
-# port budgets count from
-$(VIEWS)/srp.sdc: $(STAMPS)/finish.done
+# The abstract is kept only with its pins on their edges and layers,
+# obstructions on Metal1 to TopMetal1 and nothing on TopMetal2
+$(VIEWS)/srp.lef: $(VIEW_INPUTS) flow/check_lef.py
 	@mkdir -p $(@D)
-	VIEW=sdc VIEW_CORNER=slow VIEW_FILE=$@ $(OPENROAD) -log $(VIEWS)/srp_sdc.log flow/write_views.tcl
+	VIEW=lef VIEW_DB=$(VIEW_DB) VIEW_FILE=$@.part $(VIEW_OPENROAD) -log $(VIEWS)/srp_lef.log flow/write_views.tcl
+	python3 flow/check_lef.py $@.part > $(VIEWS)/srp_lef_check.log; status=$$?; \
+	  cat $(VIEWS)/srp_lef_check.log; exit $$status
+	mv $@.part $@
+
+# srp.pg.v is the same netlist with supply pins
+$(VIEWS)/srp.v: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	VIEW=netlist VIEW_DB=$(VIEW_DB) VIEW_FILE=$@.part VIEW_SUPPLY_FILE=$(VIEWS)/srp.pg.v \
+	  $(VIEW_OPENROAD) -log $(VIEWS)/srp_netlist.log flow/write_views.tcl
+	mv $@.part $@
+
+# Sign-off extracts once and scales the capacitance unit at the slow
+# and fast corners, and the views do the same
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ  := 1
+SPEF_SCALE_fast := 0.88
+
+$(VIEWS)/srp_%.spef: $(VIEW_SPEF) $(VIEW_STAGE)
+	@mkdir -p $(@D)
+	@test -n "$(SPEF_SCALE_$*)" || { echo "spef: no capacitance scale for corner $*"; exit 1; }
+	sed -e 's/^\*C_UNIT .*/*C_UNIT $(SPEF_SCALE_$*) PF/' $(VIEW_SPEF) > $@.part
+	@test "$$(grep -c '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.part)" = 1 \
+	  || { echo "spef: $@ has no single *C_UNIT $(SPEF_SCALE_$*) PF"; exit 1; }
+	mv $@.part $@
 
 # One corner per session, or every view takes the slow corner's
 # clock-to-output times
-$(VIEWS)/srp_%.lib: $(STAMPS)/finish.done
+$(VIEWS)/srp_%.lib: $(VIEWS)/srp_%.spef $(VIEW_INPUTS)
+	VIEW=liberty VIEW_DB=$(VIEW_DB) VIEW_CORNER=$* VIEW_MODE=func VIEW_SPEF=$< VIEW_FILE=$@ \
+	  $(VIEW_OPENROAD) -log $(VIEWS)/srp_$*_lib.log flow/write_views.tcl
+
+# Each mode's constraints on the routed block at the slow corner, with
+# the reference pins that its port budgets count from. A hand-off SDC
+# is not kept if it sources a file, calls the clock-arrival procedures
+# or names a folder of the installed tools.
+sdc_foreign = grep -nE -e '^[[:space:]]*source[[:space:]]' -e 'mean_clock_arrival|at_mean_arrival|clock_arrival::' \
+                -e '/opt/|/usr/local/' $(foreach folder,$(FLOW_HOME) $(PDK_ROOT),-e '$(folder)') $(1)
+
+$(VIEWS)/srp_%.sdc: $(VIEWS)/srp_slow.spef $(VIEW_INPUTS) constraints/%.sdc constraints/srp.sdc
+	VIEW=sdc VIEW_DB=$(VIEW_DB) VIEW_CORNER=slow VIEW_MODE=$* VIEW_SPEF=$< VIEW_FILE=$@.part \
+	  $(VIEW_OPENROAD) -log $(VIEWS)/srp_$*_sdc.log flow/write_views.tcl
+	@if $(call sdc_foreign,$@.part); then echo "sdc: $@ is not self-contained (lines above)"; exit 1; fi
+	@grep -q '^create_clock -name clk ' $@.part || { echo "sdc: $@ has no clk"; exit 1; }
+	mv $@.part $@
+
+# ------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------
+
+# The LEF and each Liberty around one srp instance in OpenROAD, and the
+# netlist with each corner's SPEF and each mode's SDC in OpenSTA
+READ_DIR  := $(VIEWS)/read
+READ_LOGS := $(VIEW_CORNERS:%=$(READ_DIR)/abstract_%.log) \
+             $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(READ_DIR)/sta_$(mode)_%.log))
+
+$(READ_DIR)/abstract_%.log: $(VIEWS)/srp.lef $(VIEWS)/srp_%.lib flow/read_views.tcl
 	@mkdir -p $(@D)
-	VIEW=liberty VIEW_CORNER=$* VIEW_FILE=$@ $(OPENROAD) -log $(VIEWS)/srp_$*.log flow/write_views.tcl
+	READ_STEP=abstract READ_VIEWS=$(VIEWS) READ_CORNER=$* READ_WORK=$(@D) \
+	  openroad -no_splash -threads 1 -exit flow/read_views.tcl > $@.part 2>&1 \
+	  || { tail -5 $@.part; echo "read-views: $@ stopped"; exit 1; }
+	mv $@.part $@
+
+read_mode   = $(word 1,$(subst _, ,$(1)))
+read_corner = $(word 2,$(subst _, ,$(1)))
+
+$(READ_DIR)/sta_%.log: $(VIEWS)/srp.v $(VIEW_CORNERS:%=$(VIEWS)/srp_%.spef) $(VIEW_MODES:%=$(VIEWS)/srp_%.sdc) flow/read_views.tcl
+	@mkdir -p $(@D)
+	READ_STEP=netlist READ_VIEWS=$(VIEWS) READ_MODE=$(call read_mode,$*) READ_CORNER=$(call read_corner,$*) \
+	  sta -no_splash -threads 1 -exit flow/read_views.tcl > $@.part 2>&1 \
+	  || { tail -5 $@.part; echo "read-views: $@ stopped"; exit 1; }
+	mv $@.part $@
+
+read-views: $(READ_LOGS) flow/read_views_check.py
+	python3 flow/read_views_check.py $(READ_LOGS) > $(READ_DIR)/summary.txt; status=$$?; \
+	  cat $(READ_DIR)/summary.txt; exit $$status
+
+# Each check must reject a bad input: a pin moved to TopMetal2 and the
+# Metal4 obstruction dropped, a LEF pin that the Liberty lacks, a log
+# cut short, and srp.sdc, which sources the clock-arrival procedures
+REJECTS := $(VIEWS)/rejects
+
+view-rejects: $(VIEWS)/srp.lef $(VIEWS)/srp_slow.lib $(READ_DIR)/sta_func_slow.log
+	@rm -rf $(REJECTS); mkdir -p $(REJECTS)/extra_pin
+	@sed -e '/PIN scan_en/,/END scan_en/s/LAYER Metal2/LAYER TopMetal2/' -e '/LAYER Metal4 ;/{N;d}' \
+	  $(VIEWS)/srp.lef > $(REJECTS)/bad_layers.lef
+	@if python3 flow/check_lef.py $(REJECTS)/bad_layers.lef > $(REJECTS)/bad_layers.log; then \
+	  echo "view-rejects: FAIL (bad_layers.lef passed)"; exit 1; fi
+	@grep -q 'FAIL lef: pin scan_en on south edge, TopMetal2' $(REJECTS)/bad_layers.log \
+	  && grep -q 'FAIL lef: no obstruction over the whole block on Metal4' $(REJECTS)/bad_layers.log \
+	  || { echo "view-rejects: FAIL (bad_layers.lef rejected for another reason)"; exit 1; }
+	@sed -e 's/^  PIN test_mode$$/  PIN test_enable\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER Metal2 ;\n        RECT  2000 0 2000.2 0.72 ;\n    END\n  END test_enable\n&/' \
+	  $(VIEWS)/srp.lef > $(REJECTS)/extra_pin/srp.lef
+	@cp $(VIEWS)/srp_slow.lib $(REJECTS)/extra_pin/
+	@READ_STEP=abstract READ_VIEWS=$(REJECTS)/extra_pin READ_CORNER=slow READ_WORK=$(REJECTS)/extra_pin \
+	  openroad -no_splash -threads 1 -exit flow/read_views.tcl > $(REJECTS)/abstract_extra_pin.log 2>&1; \
+	  if python3 flow/read_views_check.py $(REJECTS)/abstract_extra_pin.log > $(REJECTS)/extra_pin.log; then \
+	  echo "view-rejects: FAIL (extra LEF pin passed)"; exit 1; fi
+	@grep -q 'missing Liberty pin test_enable' $(REJECTS)/abstract_extra_pin.log \
+	  || { echo "view-rejects: FAIL (extra LEF pin rejected for another reason)"; exit 1; }
+	@sed -e '/^==== section violators/,$$d' $(READ_DIR)/sta_func_slow.log > $(REJECTS)/sta_cut_short.log
+	@if python3 flow/read_views_check.py $(REJECTS)/sta_cut_short.log > $(REJECTS)/cut_short.log; then \
+	  echo "view-rejects: FAIL (cut-short log passed)"; exit 1; fi
+	@grep -q 'no section unconstrained' $(REJECTS)/cut_short.log \
+	  || { echo "view-rejects: FAIL (cut-short log rejected for another reason)"; exit 1; }
+	@if $(call sdc_foreign,constraints/srp.sdc) > $(REJECTS)/foreign_sdc.log; then :; else \
+	  echo "view-rejects: FAIL (constraints/srp.sdc passed as self-contained)"; exit 1; fi
+	@grep -q 'source /opt/signoff/sdc.tcl' $(REJECTS)/foreign_sdc.log \
+	  || { echo "view-rejects: FAIL (constraints/srp.sdc rejected for another reason)"; exit 1; }
+	@for log in bad_layers extra_pin cut_short; do echo "PASS view-rejects: $$(grep -m1 '^FAIL' $(REJECTS)/$$log.log)"; done
+	@echo "PASS view-rejects: $$(head -1 $(REJECTS)/foreign_sdc.log)"
+
+# ------------------------------------------------------------------
+# Figure tables of the integration notes
+# ------------------------------------------------------------------
+
+# From the views, sign-off's solve and benches and the own checks of
+# one run; VIEW_RUN names that run in every table
+VIEW_RUN ?= 9
+
+view-tables: $(VIEWS)/srp.lef $(VIEW_MODES:%=$(VIEWS)/srp_%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/srp_%.lib) flow/view_tables.py
+	python3 flow/view_tables.py --run $(VIEW_RUN) --views $(VIEWS) --signoff build/signoff/srp \
+	  --checks build/checks --out doc/tables
 
 # ------------------------------------------------------------------
 # Sign-off

@@ -10,68 +10,236 @@ SRP soft-read placement engine: integration
 1 Block
 =======
 
-``srp`` is delivered as a hardened block for the controller top level. It
-takes the cell records of the channel read buffer on its west edge and gives
-result words to the read-retry sequencer on its east edge. The behaviour at
+``srp`` is delivered as one flat hardened block in IHP SG13G2 for the
+controller top level. It takes the cell records of the channel read buffer
+on its west edge and gives result words to the read-retry sequencer on its
+east edge. The ring node and the offset port are on the east edge, and the
+clock, the main reset and the test pins on the south edge. The behaviour at
 the ports is given in the interface specification (*SRP soft-read placement
 engine: interface*), and the architecture in the specification (*SRP
 soft-read placement engine: specification*).
 
+Every figure below names the run that produced it. The figure tables are
+generated from that run's views, sign-off reports and own checks, and
+``make view-tables VIEW_RUN=N`` writes them again for run N.
+
 2 Views
 =======
 
-The Makefile builds the hand-off views listed in the table below from a clean
-checkout. None of them is committed.
+The Makefile writes the hand-off views listed in the table below into
+``build/flow/views``. ``make views`` builds them all. Every view is taken
+from one routed database, named by ``VIEW_DB`` (by default the flow's
+``6_final.odb``), together with the GDS and SPEF that the flow wrote beside
+it. None of them is committed.
 
-==================  =========================  ===================================
-view                make target                content
-==================  =========================  ===================================
-GDS                 ``make gds``               layout with the kit's cells and macros
-abstract LEF        ``make lef``               outline, pins, obstructions
-Liberty             ``make liberty``           timing model at the slow, typical and fast corners
-netlist             ``make netlist``           routed Verilog netlist with scan
-parasitics          ``make spef``              SPEF at each corner
-constraints         ``make sdc``               SDC of each mode
-==================  =========================  ===================================
+============  ====================================  ================  ===================================================
+view          files                                 make target       content
+============  ====================================  ================  ===================================================
+layout        ``srp.gds``                           ``make gds``      layout with the kit's cells and macros
+abstract      ``srp.lef``                           ``make lef``      outline, pins, obstructions
+timing model  ``srp_slow.lib``, ``srp_typ.lib``,    ``make liberty``  functional mode, one corner each
+              ``srp_fast.lib``
+netlist       ``srp.v``, ``srp.pg.v``               ``make netlist``  routed netlist with scan, without and with supplies
+parasitics    ``srp_slow.spef``, ``srp_typ.spef``,  ``make spef``     one extraction, capacitance scaled per corner
+              ``srp_fast.spef``
+constraints   ``srp_func.sdc``, ``srp_shift.sdc``,  ``make sdc``      one SDC per mode
+              ``srp_mbist.sdc``
+============  ====================================  ================  ===================================================
 
-3 Clocks and resets
-===================
+The timing models are written in one session per corner, because with
+several corners loaded the fast model takes the slow clock-to-output times.
+They carry no driving cell on the clock port, which the model writer would
+otherwise add to every arc. The SPEF is extracted once, and its
+``*C_UNIT`` line is 1.12 pF at the slow corner, 1 pF at the typical corner
+and 0.88 pF at the fast corner, as in sign-off. Fill cells are left out of
+both netlists. ``VDD`` and ``VSS`` appear in the timing models as input
+pins without arcs.
 
-``clk`` runs at 120 MHz and ``ring_clk`` at 25 MHz, asynchronous to each
-other. The clock tree inside the block has an insertion delay of at most
-3.0 ns and a skew of at most 0.6 ns, which matches the decoder and sequencer
-beside the block. The top level must balance its own registers at the cell
-stream and offset port to that insertion.
+Each hand-off SDC is written by ``write_sdc`` from the mode's constraints on
+the routed block at the slow corner. It holds every budget as a number and
+sources no file. Times are in ns and capacitances in pF, the units of the
+kit's Liberty. ``make sdc`` refuses a file with a ``source`` command, a call
+of the clock-arrival procedures or a path into the installed tools.
 
-``rst_n`` and ``ring_rst_n`` may be asserted at any time without regard to
-the clocks, for at least 160 ns each with both clocks running. The block
-synchronizes their release itself. After ``rst_n`` the block needs the ring
-domain out of reset before it accepts cells, because it loads its setup from
-the ring.
+``make read-views`` reads the views back as an integrator would. The LEF
+and each timing model are linked around one ``srp`` instance in OpenROAD,
+which checks that every LEF pin has a Liberty pin and the reverse and times
+the port arcs with the clocks on the instance pins. The netlist is then
+timed in OpenSTA with each corner's SPEF and each mode's SDC. The target
+fails on any error or warning, on a missing report section and on an
+unconstrained endpoint.
 
-4 Ring
-======
+3 Pins and layers
+=================
 
-The block is one node of the controller's register ring. ``ring_in`` and
-``ring_out`` are chained with the other nodes, and ``ring_shift``,
-``ring_capture`` and ``ring_update`` are shared by all nodes. The node is 32
-bits long and is shifted least significant bit first.
+The cell stream is on the west edge, the offset port and the ring on the
+east edge, and ``clk``, ``rst_n`` and the test pins on the south edge.
+Pins on the west and east edges are on Metal3, pins on the south edge on
+Metal2, and every pin is 0.2 um wide and 0.72 um deep. ``make lef`` checks
+the written LEF for these edges and layers and keeps it only if they hold.
 
-5 Test
-======
+.. include:: tables/pins.inc
 
-For scan, ``test_mode`` is held high and ``scan_en`` selects shift. The eight
-chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 are on
-``clk`` and chain 7 on ``ring_clk``, and both clocks shift at 25 MHz. Memory
-BIST is started through the ring (setup bit ``bist_run``) and its result is
-read from the status word.
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
+top level reaches every pin from the edge. Nothing is drawn on TopMetal2,
+which stays free for the chip's power straps.
+
+The abstract carries no antenna data. Nets across the block edge can
+therefore break the antenna rule in the top's GDS while the router's check
+passes. The top level must place an ``sg13g2_antennanp`` beside each input
+pin of the block and beside each gate that the block drives, before global
+routing.
+
+4 Clocks
+========
+
+``clk`` runs at 120 MHz (8.333 ns) and ``ring_clk`` at 25 MHz (40 ns),
+asynchronous to each other. The specification's limits for the clock tree inside
+the block are an insertion delay of 3.0 ns and a skew of 0.6 ns at every
+corner, which matches the decoder and sequencer beside the block.
+
+.. include:: tables/clock.inc
+
+The top level must clock its registers at the cell stream and the offset
+port at the block's insertion of ``clk``, which the timing model gives as
+the clock tree path of the ``clk`` pin, because the port budgets of
+section 5 count from that arrival.
+
+5 Port budgets
+==============
+
+The port budgets count from the mean clock arrival at the block's
+registers, which the hand-off SDC names as a reference pin for each clock.
+Inputs are driven by ``sg13g2_buf_2``, the clocks by ``sg13g2_buf_8``, and
+outputs drive 20 fF. ``in_ready``,
+``out_data`` and ``out_valid`` come straight from registers. The crossings
+between ``clk`` and ``ring_clk`` are bounded to one ``clk`` period without
+clock latency and have no hold check.
+
+.. include:: tables/budgets.inc
+
+The read-back of run 9 timed the netlist with the hand-off SDC of each mode.
+At the slow corner it gave the same worst setup and hold slack as sign-off
+in every mode. At the typical and fast corners setup read 8 to 11 ps less
+than sign-off, which picks the reference pins of each corner anew, while
+the hand-off SDC keeps those of the slow corner.
 
 6 Power
 =======
 
-The block has one supply pair, VDD and VSS, which also feeds the macros'
-VDDARRAY!. Each rail has five taps on TopMetal1 along the north and south
-edges, where the chip's TopMetal2 straps must land. The block draws nothing on
-TopMetal2. The static drop inside the block is held to 1.6% at full-load
-power, which is 2% at 1.25 times that load, and the top level's own share of
-the drop must be budgeted on top of it.
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, which also
+feeds the macros' ``VDDARRAY!``. Each rail has five taps on TopMetal1,
+alternating between the north and south edges, where the chip's TopMetal2
+straps must land. The block draws nothing on TopMetal2.
+
+.. include:: tables/taps.inc
+
+The specification's limit for the static drop inside the block is 2% of the
+supply at 1.25 times full load, which is 1.6% at full load, the figure that
+sign-off judges. The top level's own share of the drop must be budgeted on
+top of it.
+
+.. include:: tables/drop.inc
+
+7 Reset
+=======
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are asserted asynchronously, at any time, and the block
+releases each through its own synchronizers. Power-up follows these steps.
+
+1. Start ``clk`` and ``ring_clk`` and keep them running.
+2. Hold ``rst_n`` and ``ring_rst_n`` low for at least 160 ns each.
+3. Release both, in either order.
+4. Write the setup word through the ring (section 8), or leave the defaults.
+5. Wait for ``in_ready``. The next accepted beat must be the first beat of
+   a slice.
+
+After ``rst_n`` is released the block clears its eight lanes (480 cycles)
+and asks the ring for a setup transfer. ``in_ready`` rises when both are
+done, at most 520 cycles of ``clk`` after the later release, which is
+4.33 us. A ring reset alone leaves the ``clk`` domain running and gives the
+engine the default setup from the next slice whose search starts after the
+transfer.
+
+.. include:: tables/bench.inc
+
+8 Ring
+======
+
+The block is one 32-bit node of the controller's register ring, on
+``ring_clk``. ``ring_in`` and ``ring_out`` are chained with the other nodes,
+and ``ring_shift``, ``ring_capture`` and ``ring_update`` are shared by all
+nodes. The node is shifted least significant bit first, and ``ring_out`` is
+bit 0 of the node register.
+
+One access reads the status word and writes the setup word in the same
+pass.
+
+1. Assert ``ring_capture`` for one cycle to load the status word.
+2. Assert ``ring_shift`` for 32 cycles. The status word leaves on
+   ``ring_out`` while the setup word enters on ``ring_in``, bit 0 first.
+3. Assert ``ring_update`` for one cycle to copy the node into the setup
+   register.
+
+The setup word holds the acceptance threshold in bits 15:0 (default
+0x0400) and ``bist_run`` in bit 16. A written word reaches the ``clk``
+domain within 8 cycles of ``ring_clk``, and a change in the ``clk`` domain
+appears in the status word within 12 cycles of ``ring_clk``. The fields of
+both words are given in the interface specification, sections 6.2 and 6.3.
+While ``rst_n`` is low the status word reads 0. ``running`` (bit 1) is set
+once the clear pass and the setup transfer after reset are done.
+
+9 Memory BIST
+=============
+
+Memory BIST runs March C- on all ten macros through their BIST ports. It is
+requested through the ring and needs no test pin.
+
+1. Write a setup word with ``bist_run`` set and the threshold in use.
+2. The source completes the open slice, if one is open. The block then
+   holds ``in_ready`` low until every result word has been accepted, so
+   ``out_ready`` must be given.
+3. Read the status word until ``bist_done`` is set and ``bist_busy`` is
+   clear. The test itself takes at most 8,000 cycles of ``clk``.
+4. Read the result. The lanes are cleared again, ``in_ready`` rises, and
+   the next beat must be the first beat of a slice.
+
+``bist_run`` acts once and is cleared by the ring node, so a second test
+needs a new write with the bit set. The memory contents are lost. The
+result bits of the status word are listed in the table below.
+
+=======  =============  ===========================================================
+bits     field          meaning
+=======  =============  ===========================================================
+2        ``bist_busy``  BIST requested and not finished
+3        ``bist_done``  a BIST has finished since ``rst_n``
+4        ``bist_fail``  the last BIST found a fault
+12:5     ``fail_map``   bit 5 + m: lane macro m failed (``g_lane[m]``, m = 0 to 7)
+14:13    ``fail_map``   bit 13 + s: store macro s failed (``g_store[s]``, s = 0 and 1)
+=======  =============  ===========================================================
+
+After a passing test on an idle block the status word reads 0x0000000b
+(``setup_valid``, ``running`` and ``bist_done``), as in the bench figures
+of section 7. Memory BIST passed on all
+ten macros in the final netlist of run 9 in sign-off's gate-level
+simulation.
+
+10 Scan
+=======
+
+Scan test uses eight chains from ``scan_in[k]`` to ``scan_out[k]``, all on
+the south edge. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
+``ring_clk`` flops, so no chain changes clock and no lockup latch is
+needed. Both clocks shift at 25 MHz (40 ns).
+
+.. include:: tables/scan.inc
+
+``test_mode`` is static. It is held high for the whole test, where it
+bypasses the reset synchronizers, and low in functional operation.
+``scan_en`` high selects shift and also opens every clock gate through its
+test enable, and ``scan_en`` low selects capture. One load takes as many
+cycles as the longest chain. The ``shift`` mode times both clocks at 40 ns
+with ``scan_en`` free, so capture cycles at the shift clock are timed as
+well. The own scan check of run 9 shifted 256 bits through every chain of
+the routed netlist at 40 ns without an error.
