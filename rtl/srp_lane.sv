@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // srp_lane.sv
-// Histogram lane with two-port SRAM and forwarding
+// Histogram lane with two-port SRAM and collision registers
 // ------------------------------------------------------------------
 
 module srp_lane (
@@ -29,14 +29,17 @@ module srp_lane (
 
     localparam logic [3:0] OUTSIDE_VALLEY = 4'd15;
 
-    logic        busy;
+    logic        op_valid;
+    logic [8:0]  op_address;
+
     logic        lane_enable;
     logic        lane_clk;
     logic        capture_enable;
     logic        capture_clk;
-
-    logic        op_valid;
-    logic [8:0]  op_address;
+    logic        even_enable;
+    logic        even_clk;
+    logic        odd_enable;
+    logic        odd_clk;
 
     logic        l0_valid;
     logic        l0_merge;
@@ -46,51 +49,29 @@ module srp_lane (
     logic        l1_merge;
     logic        l1_class;
     logic [8:0]  l1_address;
+    logic        l1_collision;
     logic        l2_valid;
     logic        l2_merge;
     logic        l2_class;
     logic [8:0]  l2_address;
+    logic        l2_collision;
+    logic [1:0]  l2_previous_record;
+    logic        l2_previous_clear;
 
-    logic        write_valid;
-    logic [8:0]  write_address;
-    logic [31:0] write_data;
-    logic        forward1_valid;
-    logic [8:0]  forward1_address;
-    logic [31:0] forward1_data;
-    logic        forward2_valid;
-    logic [8:0]  forward2_address;
-    logic [31:0] forward2_data;
+    logic        parity;
+    logic        collision;
+    logic        previous_match;
+    logic [31:0] collision_even;
+    logic [31:0] collision_odd;
+    logic [31:0] collision_word;
 
-    logic        hit_write;
-    logic        hit_forward1;
-    logic        hit_forward2;
-    logic [31:0] current_word;
-    logic [15:0] count_old;
-    logic [15:0] count_new;
-    logic [31:0] next_word;
-
-    // ------------------------------------------------------------------
-    // Clock gates
-    // ------------------------------------------------------------------
-
-    assign busy = l0_valid | l1_valid | l2_valid | write_valid | forward1_valid | forward2_valid;
-
-    assign lane_enable    = record_valid | merge_valid | busy | clock_hold;
-    assign capture_enable = l2_valid & l2_merge;
-
-    srp_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (lane_enable),
-        .test_enable (scan_en),
-        .gated_clk   (lane_clk)
-    );
-
-    srp_clock_gate u_gate_capture (
-        .clk         (clk),
-        .enable      (capture_enable),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk)
-    );
+    logic [31:0] base_word;
+    logic [1:0]  own_record;
+    logic [1:0]  increment [2];
+    logic [15:0] base_half [2];
+    logic [15:0] sum_half  [2];
+    logic [31:0] sum_word;
+    logic [31:0] write_word;
 
     // ------------------------------------------------------------------
     // Operation select
@@ -101,24 +82,61 @@ module srp_lane (
     assign op_address = merge_valid ? merge_address : {record[3:0], record[8:4]};
 
     // ------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------
+
+    assign lane_enable = op_valid | l0_valid | l1_valid | l2_valid | clock_hold;
+
+    srp_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (lane_enable),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+    );
+
+    // The capture and collision gates take the lane's input clock and sit
+    // beside the lane gate, so no path passes three gates.
+    assign capture_enable = l2_valid & l2_merge;
+
+    srp_clock_gate u_gate_capture (
+        .clk         (clk),
+        .enable      (capture_enable),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    assign even_enable = collision & ~parity;
+    assign odd_enable  = collision & parity;
+
+    srp_clock_gate u_gate_even (
+        .clk         (clk),
+        .enable      (even_enable),
+        .test_enable (scan_en),
+        .gated_clk   (even_clk)
+    );
+
+    srp_clock_gate u_gate_odd (
+        .clk         (clk),
+        .enable      (odd_enable),
+        .test_enable (scan_en),
+        .gated_clk   (odd_clk)
+    );
+
+    // ------------------------------------------------------------------
     // Pipeline L0 to L2
     // ------------------------------------------------------------------
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            l0_valid       <= 1'b0;
-            l1_valid       <= 1'b0;
-            l2_valid       <= 1'b0;
-            write_valid    <= 1'b0;
-            forward1_valid <= 1'b0;
-            forward2_valid <= 1'b0;
+            l0_valid <= 1'b0;
+            l1_valid <= 1'b0;
+            l2_valid <= 1'b0;
+            parity   <= 1'b0;
         end else begin
-            l0_valid       <= op_valid;
-            l1_valid       <= l0_valid;
-            l2_valid       <= l1_valid;
-            write_valid    <= l2_valid;
-            forward1_valid <= write_valid;
-            forward2_valid <= forward1_valid;
+            l0_valid <= op_valid;
+            l1_valid <= l0_valid;
+            l2_valid <= l1_valid;
+            parity   <= ~parity;
         end
     end
 
@@ -137,74 +155,86 @@ module srp_lane (
     end
 
     // ------------------------------------------------------------------
-    // Forwarding and increment
+    // Address compares
     // ------------------------------------------------------------------
 
-    // Port A is written from the write register one cycle after L2, so a
-    // word read at L0 can miss the three newer updates still in the write
-    // and forwarding registers, the oldest of them written on the same edge
-    // as the read. The newest match wins.
-    assign hit_write    = write_valid & (write_address == l2_address);
-    assign hit_forward1 = forward1_valid & (forward1_address == l2_address);
-    assign hit_forward2 = forward2_valid & (forward2_address == l2_address);
+    // The read of L0 meets the write of L2 on the same edge, where the
+    // macro gives no defined data. On a match the word that L2 writes is
+    // kept in the collision register of this cycle's parity, and the flag
+    // selects it two cycles later in L2.
+    assign collision = l0_valid & l2_valid & (l0_address == l2_address);
 
-    always_comb begin
-        if (hit_write) begin
-            current_word = write_data;
-        end else if (hit_forward1) begin
-            current_word = forward1_data;
-        end else if (hit_forward2) begin
-            current_word = forward2_data;
-        end else begin
-            current_word = read_data;
-        end
-    end
-
-    assign count_old = l2_class ? current_word[31:16] : current_word[15:0];
-    assign count_new = count_old + 16'd1;
-
-    // merge and clear reads leave the word at zero
-    always_comb begin
-        if (l2_merge) begin
-            next_word = 32'd0;
-        end else if (l2_class) begin
-            next_word = {count_new, current_word[15:0]};
-        end else begin
-            next_word = {current_word[31:16], count_new};
-        end
-    end
+    // The read of L1 has missed the write of L2.
+    assign previous_match = l2_valid & (l1_address == l2_address);
 
     always_ff @(posedge lane_clk) begin
-        write_address    <= l2_address;
-        write_data       <= next_word;
+        l1_collision <= collision;
+        l2_collision <= l1_collision;
 
-        forward1_address <= write_address;
-        forward1_data    <= write_data;
+        l2_previous_record[0] <= previous_match & ~l2_merge & ~l2_class;
+        l2_previous_record[1] <= previous_match & ~l2_merge & l2_class;
+        l2_previous_clear     <= previous_match & l2_merge;
+    end
 
-        forward2_address <= forward1_address;
-        forward2_data    <= forward1_data;
+    // ------------------------------------------------------------------
+    // Update
+    // ------------------------------------------------------------------
+
+    assign collision_word = parity ? collision_odd : collision_even;
+    assign base_word      = l2_collision ? collision_word : read_data;
+
+    assign own_record[0] = ~l2_merge & ~l2_class;
+    assign own_record[1] = ~l2_merge & l2_class;
+
+    // class 0 in bits 15:0, class 1 in bits 31:16
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            increment[h] = 2'(l2_previous_record[h]) + 2'(own_record[h]);
+            base_half[h] = l2_previous_clear ? 16'd0 : base_word[16*h +: 16];
+            sum_half[h]  = base_half[h] + 16'(increment[h]);
+        end
+    end
+
+    assign sum_word = {sum_half[1], sum_half[0]};
+
+    // merge and clear reads leave the word at zero
+    assign write_word = l2_merge ? 32'd0 : sum_word;
+
+    // ------------------------------------------------------------------
+    // Collision registers
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge even_clk) begin
+        collision_even <= write_word;
+    end
+
+    always_ff @(posedge odd_clk) begin
+        collision_odd <= write_word;
     end
 
     // ------------------------------------------------------------------
     // Merge read data
     // ------------------------------------------------------------------
 
+    // A merge read adds nothing of its own, so the sum is the merged word.
     always_ff @(posedge capture_clk) begin
-        merge_data <= current_word;
+        merge_data <= sum_word;
     end
 
     // ------------------------------------------------------------------
     // Memory
     // ------------------------------------------------------------------
 
+    // Port A takes the word from the L2 logic, since its data setup is
+    // negative and a write register would add a cycle to the hazard.
     srp_sram_2p u_ram (
         .clk             (lane_clk),
         .rst_n           (rst_n),
         .read_en         (l0_valid),
         .read_address    (l0_address),
-        .write_en        (write_valid),
-        .write_address   (write_address),
-        .write_data      (write_data),
+        .write_en        (l2_valid),
+        .write_address   (l2_address),
+        .write_data      (write_word),
         .bist_enable     (bist_enable),
         .bist_read       (bist_read),
         .bist_write      (bist_write),
@@ -212,5 +242,20 @@ module srp_lane (
         .bist_write_data (bist_write_data),
         .read_data       (read_data)
     );
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    // collision word in use is the word written two cycles earlier
+    assert property (@(posedge lane_clk) disable iff (!rst_n)
+        !(l2_valid && l2_collision) ||
+        ($past(l2_valid, 2) && ($past(l2_address, 2) == l2_address) &&
+         (collision_word == $past(write_word, 2))));
+
+    // read data is used only from a read that met no write of its address
+    assert property (@(posedge lane_clk) disable iff (!rst_n)
+        !(l2_valid && !l2_collision) ||
+        !$past(l2_valid && (l2_address == l0_address), 2));
 
 endmodule
