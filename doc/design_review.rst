@@ -73,8 +73,8 @@ LR-2   medium    With the registered match flag as the gate enable,     The gate
 LR-3   low       A lane gate enabled only by operations closed at the   The lane gate also follows ``clock_hold``, and the       ``bist`` on RTL and netlist
                  start of BIST, so March writes were not clocked and    macro clock and read register stay under it.
                  good macros failed.
-LR-4   low       A parity flop without reset stays unknown, and the     Valid bits, match and k - 1 flags and the parity flop    four-state run after reset
-                 first k - 2 match after reset gave an unknown count.   are reset by ``rst_n``.                                  (own script)
+LR-4   low       A parity flop without reset stays unknown, and the     Valid bits and the parity flop are reset by ``rst_n``.   four-state run after reset
+                 first k - 2 match after reset gave an unknown count.   The flags are formed from the valid bits.                (own script)
 LR-5   low       The latency from a merge read to its sum was not       The specification gives the cycle of each stage and of   ``extremes``, ``workload``
                  given, so a lane without an L0 register would shift    the merge capture (m + 4).
                  every store word by one bin.

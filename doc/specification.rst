@@ -117,10 +117,11 @@ of one bin. It has no compare, so the update of a lane is a select and a
 16-bit add of 0 to 2 after the read register, and a lane count stays at or
 below 4,096.
 
-The stage valid bits, the match and k - 1 flags and the parity flop are
-reset by ``rst_n``. The stage addresses, the read register and the
-collision registers are not, since they are used only under a valid bit or
-a flag. The lane gate is enabled by an operation in any stage and by
+The stage valid bits and the parity flop are reset by ``rst_n``. The
+match and k - 1 flags are not, since each is formed from the valid bits and
+is loaded on every lane clock edge on which an operation moves towards L2.
+The stage addresses, the read register and the collision registers are not
+reset either, since they are used only under a valid bit or a flag. The lane gate is enabled by an operation in any stage and by
 ``clock_hold``, which ``srp_control`` raises through reset, the clear pass
 and BIST, and the macro clock and the read register stay under that gate.
 Only the stage registers, the compare flags and the 32-bit read register are
