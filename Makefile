@@ -366,8 +366,9 @@ own-rejects:
 # checks run whatever sign-off's verdict, and either failure fails.
 signoff:
 	rm -rf $(BUILD) build/signoff/srp build/checks
-	$(MAKE) finish gds lef liberty netlist spef sdc
+	$(MAKE) finish views
 	status=0; \
 	$(SIGNOFF) -j 8 --record || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) read-views || status=1; \
 	exit $$status

@@ -143,6 +143,7 @@ export HOLD_SLACK_MARGIN      = 0.10
 # which repairs setup and hold with margins of its own
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(SRP_ROOT)/flow/grt_repair.tcl
+export SKIP_ANTENNA_REPAIR     = 1
 
 # ------------------------------------------------------------------
 # Routing layers

@@ -33,6 +33,18 @@ detailed_placement
 global_route -end_incremental
 
 check_placement -verbose
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+# The stock antenna repair before this hook edits nets after their
+# parasitics were estimated, which repair_design refuses (EST-0104), so
+# it is skipped there and runs here after the timing repair
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas
+
 estimate_parasitics -global_routing
 report_tns
 report_worst_slack -max
