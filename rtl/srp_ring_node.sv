@@ -106,8 +106,10 @@ module srp_ring_node (
     end
 
     // The held bus has no reset, so a ring reset never changes it under a
-    // clk-side capture. Valid is cleared in the first cycle after release,
-    // unless an update arrives in that same cycle.
+    // clk-side capture. Valid is cleared on every ring_clk edge of the ring
+    // reset and of the first cycle after release, unless an update arrives
+    // in that cycle. A capture under way ends within four clk cycles of the
+    // request toggle, before the next ring_clk edge.
     always_ff @(posedge ring_clk) begin
         if (write) begin
             threshold_q <= ring_data[15:0];
