@@ -553,8 +553,9 @@ workload, with a limit of 4,576.
 10 Risks
 ========
 
-The main risks are the lane loop beside each macro, the merge tree that fans
-in from eight macros, the 14-cycle pick tail, the clock insertion across a
+The main risks are the lane's update path beside each macro, whose port A
+hold of about 1.0 ns at the slow corner now falls on logic outputs, the
+merge tree that fans in from eight macros, the 14-cycle pick tail, the clock insertion across a
 2.5 mm die with two gating levels and 18 macro clock nets, routing at the
 mouths of the lane channels, and the split of standard-cell power between
 the ingest and search sides.
