@@ -336,13 +336,41 @@ register.
 8 Power grid
 ============
 
-Metal1 carries the row rails. Metal5 horizontal straps cross the Metal4
-VDD!, VDDARRAY! and VSS! pins of the macros and the standard-cell area.
-TopMetal1 vertical stripes carry the current north and south. Nothing is
-drawn on TopMetal2, which belongs to the chip's power. Each rail has five
-taps in total on TopMetal1, alternating between the north and south edges and
-spread evenly along them. The taps are the supply pins of the block and the
-sources of the drop analysis.
+Metal1 carries the row rails. Metal5 straps run east-west over the
+standard cells and over the macros, where they cross the Metal4 VDD!,
+VDDARRAY! and VSS! pins. TopMetal1 stripes carry the current north and
+south to the taps. Nothing is drawn on TopMetal2, which belongs to the
+chip's power. Each rail has five taps in total on TopMetal1, alternating
+between the north and south edges and spread evenly along them. The taps
+are the supply pins of the block and the sources of the drop analysis.
+
+8.1 Structure
+-------------
+
+The shapes of the grid are listed in the table below. A pitch is that of
+one net, and the two nets alternate at half of it.
+
+==============  ===========  ==========  =============  ==========================================
+layer           direction    width (um)  pitch (um)     position
+==============  ===========  ==========  =============  ==========================================
+Metal1          east-west    0.44        7.56           on the row boundaries
+Metal5, cells   east-west    1.2         7.56           midway between two rails, VSS and VDD in turn
+Metal5, SRAMs   east-west    8.0         50             centred 8 um (VSS) and 33 um (VDD) above
+                                                        the macro's lower edge
+TopMetal1       north-south  6.0         75.6           die edge to die edge, VSS first, centred
+                                                        30 um east of the core's edge
+taps            TopMetal1    6.0 x 10    five a net     on the stripe nearest 10, 30, 50, 70 and
+                                                        90% of the width, VDD from the north edge
+                                                        and VSS from the south edge, then in turn
+==============  ===========  ==========  =============  ==========================================
+
+Every crossing of a rail and a stripe of its net has a via stack from
+Metal1 to TopMetal1, with 14 cuts on each of Via1 to Via4 and 6 on
+TopVia1. Metal5 meets TopMetal1 at every crossing of one net, and the
+SRAM straps meet every macro pin of their net that they cross.
+
+8.2 Limits
+----------
 
 The static drop limit is 2% per rail at 1.25 times full-load power. Drop
 scales with current, so at the workload's own power the limit is
@@ -360,10 +388,44 @@ Via1 to Via4      0.4 mA a cut     0.28 mA a cut
 TopVia1           1.4 mA a cut     0.98 mA a cut
 ================  ===============  ===================
 
-A lane macro draws about 9.4 mW at the typical corner during ingest (36 pJ a
-read and 42 pJ a write at 120 MHz), about 7.8 mA at 1.2 V. At 1.25 times
-that load and 0.28 mA a cut it needs at least 35 Via4 cuts a rail, so about
-40 are placed.
+8.3 Sizing
+----------
+
+The cells draw little from any one rail. At full load they take 48.5 mW
+over 212 mm of cell width, and the densest 75.6 um of rail between two
+stacks feeds about 170 uA. A rail end beside a stack therefore carries
+about 0.11 mA at 1.25 times load from its own cells, 0.24 mA/um or a third
+of the limit.
+
+The grid must also spread the supply east-west, because each net enters at
+five taps and leaves at 34 stripes. That current divides between the rails
+and the Metal5 straps in the ratio of their conductance per unit of height,
+width / (sheet resistance x pitch). The rails give 0.44 / (0.135 x 7.56) =
+0.43 per ohm and the straps over the cells 1.2 / (0.103 x 7.56) = 1.54 per
+ohm, so the rails take about a fifth of it. Straps of 1.2 um every 52.92 um
+(0.22 per ohm) left the rails two thirds, and rail ends beside stacks then
+exceeded the limit.
+
+A strap over the cells cannot be wider than the gap between the via stacks
+of the rails beside it. The TopVia1 pad of a stack is 0.62 um high on
+Metal5, centred on its rail, and Metal5 keeps 0.24 um from the other net,
+so the limit is 3.78 - 0.62 - 2 x 0.24 = 2.68 um. A strap on a rail of its
+own net gets no stack, and the rail no via. Straps of 1.2 um in every gap
+cover about a third of Metal5 over the cells. Wider straps in every second
+gap left more of Metal5 free in total, yet global routing overflowed on
+Metal5 with them and not with these.
+
+A lane macro draws about 9.4 mW at the typical corner during ingest (36 pJ
+a read and 42 pJ a write at 120 MHz), about 7.8 mA at 1.2 V, or 9.8 mA at
+1.25 times that load. At 0.28 mA a cut it needs at least 35 Via4 cuts a net.
+The VDD strap inside the VDD! band alone meets the 40 VDD! pins with about
+5,700 cuts, so the cuts do not bind. The width of the SRAM straps is set by
+the east-west current beside a tap, where the nearest strap takes about a
+quarter of the tap's current. At 1.25 times load that is about 7.6 mA, or
+0.95 mA/um in 8 um.
+
+The busiest tap carries about 25 mA at full load. At 1.25 times that load
+its 6 um stripe carries 5.2 mA/um, half of the limit.
 
 9 Budgets
 =========

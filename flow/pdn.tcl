@@ -25,14 +25,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails and Metal5 straps run east-west, TopMetal1 stripes
 # north-south to the taps. Nothing is drawn on TopMetal2.
 #
-# The Metal5 straps are narrow and lie midway between two rails (rows
-# are 3.78 um), so that pdngen can drop every rail's via stack to
-# TopMetal1 beside them. Straps of 2 and 3 um, centred on a rail or
-# between two, left whole rails without vias (PDN-0179).
+# A 1.2 um Metal5 strap lies midway in every gap between two rails, VSS
+# and VDD in turn, and carries most of the east-west current that the
+# rails would otherwise take between stripes. A strap on a rail of its
+# own net gets no via stack from pdngen, and one over 2.68 um covers the
+# stacks of the rails beside it. Both leave whole rails without vias
+# (PDN-0179). Wider straps at a longer pitch overflowed global routing
+# on Metal5.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5    -width 1.2  -spacing 25.26 -pitch 52.92 -offset 16.41
+add_pdn_stripe -grid core -layer Metal5    -width 1.2  -spacing 2.58  -pitch 7.56  -offset 1.89 \
+  -starts_with GROUND
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -spacing 31.8  -pitch 75.6  -offset 30.0 \
   -extend_to_boundary
 
@@ -43,10 +47,11 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # SRAM grid
 # ------------------------------------------------------------------
 
-# The macros' supply pins stand upright on Metal4, with most of VDD!
-# only in the bottom 39 to 47 um (the top in MX). VDD straps at 8 um
-# and every 50 um from the bottom edge reach that band in both masters
-# and both orientations; the others cross VDDARRAY! and VSS!.
+# The macros' supply pins stand upright on Metal4, with VDD! only in
+# the bottom 38.8 to 47 um (the top in MX). Straps are centred 8 um (VSS)
+# and 33 um (VDD) above the lower edge and every 50 um, so a VDD strap
+# lies inside that band in both masters and orientations. They are 8 um
+# wide for the east-west current beside the taps.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -58,7 +63,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 
-add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -spacing 21.0 -pitch 50.0 -offset 8.0
+add_pdn_stripe -grid sram -layer Metal5 -width 8.0 -spacing 17.0 -pitch 50.0 -offset 8.0 \
+  -starts_with GROUND
 
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
