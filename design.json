@@ -66,7 +66,9 @@
       "+test=backpressure +seed=2",
       "+test=extremes",
       "+test=reset_clk +seed=3",
-      "+test=reset_ring +seed=4"
+      "+test=reset_ring +seed=4",
+      "+test=four_picks",
+      "+test=bist_faults"
     ]
   },
   "spec": "doc/interface.rst",
