@@ -111,15 +111,21 @@ macros at once. Each BIST pass takes about 6,000 cycles, and the run about
 1.3 Reset through a BIST request
 --------------------------------
 
-The ``reset_clk`` runs assert ``rst_n`` at 18 times after the ``ring_clk``
-edge that updates a BIST request, from 43 ns to 213 ns in steps of a quarter
+The ``reset_clk`` runs assert ``rst_n`` at 20 times after the ``ring_clk``
+edge that updates a BIST request, from 23 ns to 213 ns in steps of a quarter
 ``ring_clk`` cycle. The sweep covers the launch of the transfer, its landing
 and the return of the acknowledge. The steps stand a fixed time from the
 ring edges, so they do not depend on the seed or the phase of ``ring_clk``.
 Each step starts with a ring reset and one setup write, so the handshake
 toggles are in the same state in every step. The setup register must keep
 its word and no BIST may follow the reset (interface specification,
-section 9.3). Steps before 40 ns are left out (section 4).
+section 9.3). The two steps before the next ``ring_clk`` edge (23 and 33 ns)
+first failed on the RTL: the ring had not launched the transfer, and after
+the reset it sent the setup word with ``bist_run`` still set, so a BIST
+followed. The ring node now drops a BIST request, in its setup register and
+in its pending word, while the link is in reset. With that change both
+seeds pass every step (``signoff run --only lock,design,bench``, 16 of 16
+bench items), and without it both fail at those steps.
 
 2 Results
 =========
@@ -211,12 +217,6 @@ mutant    change                                         reason it survives
 
 The following weaknesses are known and not covered by any run:
 
-- When ``rst_n`` is asserted after the ``ring_clk`` edge that updates a BIST
-  request and before the next one, a BIST follows the reset, which the
-  interface specification (section 9.3) forbids. The ring has not launched
-  the transfer then, and after the reset it sends the setup word with
-  ``bist_run`` still set. The sweep of section 1.3 starts after that window,
-  so the case fails no run.
 - The macros are faulted only in the testbench models, one fault a macro,
   and only the faults of section 1.2 are planted. Coupling faults and faults
   that show only at speed are not modelled.

@@ -110,14 +110,18 @@ module srp_ring_node (
     // reset and of the first cycle after release, unless an update arrives
     // in that cycle. A capture under way ends within four clk cycles of the
     // request toggle, before the next ring_clk edge.
+    // A BIST request that rst_n meets before its transfer lands is dropped,
+    // since ready_q is low from the reset until the first edge after it.
     always_ff @(posedge ring_clk) begin
         if (write) begin
             threshold_q <= ring_data[15:0];
-            bist_run_q  <= ring_data[16];
+            bist_run_q  <= ring_data[16] & ready_q;
             valid_q     <= 1'b1;
         end else if (clear_q) begin
             bist_run_q  <= 1'b0;
             valid_q     <= 1'b0;
+        end else if (!ready_q) begin
+            bist_run_q  <= 1'b0;
         end else if (start && pending_q) begin
             threshold_q <= pending_data_q[15:0];
             bist_run_q  <= pending_data_q[16];
@@ -131,6 +135,8 @@ module srp_ring_node (
     always_ff @(posedge ring_clk) begin
         if (ring_update && !idle) begin
             pending_data_q <= ring_data[16:0];
+        end else if (!ready_q) begin
+            pending_data_q[16] <= 1'b0;
         end
     end
 

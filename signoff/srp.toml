@@ -20,10 +20,12 @@ gds   = "build/flow/results/ihp-sg13g2/srp/base/6_final.gds"
 # ------------------------------------------------------------------
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/srp_tb_macros.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/srp_tb_macros.sv"]
 
 # ------------------------------------------------------------------
 # Modes

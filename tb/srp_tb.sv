@@ -1271,10 +1271,8 @@ module srp_tb;
     // Each step starts from a ring reset and one setup write, so the
     // handshake toggles are in the same state in every step. setup_write
     // returns on the falling ring_clk edge after the update, and the steps
-    // cover every quarter of a ring_clk cycle from the edge after the update
-    // until the acknowledge is back. A reset before that edge is still
-    // followed by a BIST, against the interface specification, so it is
-    // left out.
+    // cover every quarter of a ring_clk cycle from just after the falling
+    // edge that follows the update until the acknowledge is back.
     task automatic reset_in_bist_transfer(input int unsigned threshold, input int step);
         real delay;
         real edge_phase;
@@ -1289,7 +1287,7 @@ module srp_tb;
 
         bist_hold = 1'b1;
         setup_write(threshold, 1'b1);
-        delay = RING_PERIOD_NS / 2.0 + 3.0 + real'(step) * RING_PERIOD_NS / 4.0;
+        delay = 3.0 + real'(step) * RING_PERIOD_NS / 4.0;
         #(delay);
 
         // keep the fall off the rising clk edges that the bench samples on
@@ -1382,8 +1380,8 @@ module srp_tb;
         ring_wait(16);
         expect_status(1, 1, 0, 0, 0, 0, "BIST abandoned by rst_n");
 
-        // rst_n through a BIST request transfer, 43 ns to 213 ns after the update
-        for (int step = 0; step < 18; step++) begin
+        // rst_n through a BIST request transfer, 23 ns to 213 ns after the update
+        for (int step = 0; step < 20; step++) begin
             reset_in_bist_transfer(threshold, step);
         end
 
