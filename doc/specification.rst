@@ -30,9 +30,10 @@ A slice of 32,768 cells arrives as 4,096 beats of eight records. Ingest takes
 4,096 cycles and the merge 480 cycles (one per bin of 15 valleys of 32 bins),
 so a new slice starts every 4,576 cycles. The search of slice N reads its
 merged store while slice N+1 is ingested. At the four columns of this
-implementation it takes at most about 3,930 cycles (15 valleys of a 34-cycle
+implementation it takes at most 4,170 cycles (15 valleys of a 34-cycle
 load and four picks of at most 61 cycles), so it always ends inside one slice
-period.
+period. The bench case with four accepted picks in every valley measures
+3,942 search cycles, since later picks have fewer candidates.
 
 The units are listed in data-flow order in the table below.
 
