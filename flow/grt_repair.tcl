@@ -26,7 +26,9 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.10 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# Hold at two store data pins fell by up to 0.07 ns from global route to
+# sign-off in run 11, so hold is repaired with 0.10 ns in hand
+repair_timing -hold -hold_margin 0.10 -verbose
 
 global_route -start_incremental
 detailed_placement
