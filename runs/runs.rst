@@ -36,6 +36,10 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
                                                                                      52.3%
 9    a284415     sign-off            -0.095    -0.095     -0.019    0         0      46,732 cells, 804,216 um2,        ``r05_first_signoff.rst``
                                                                                      52.3%
+10   flow of     global route        +0.11     0.00       +0.05     0         .      RTL of 84bb287, repair after      ``r08_new_lane.rst``
+     a8eb1b7                                                                         global routing
+11   a8eb1b7     sign-off            +0.463    0.00       -0.023    0         0      43,990 cells, 755,841 um2,        ``r08_new_lane.rst``
+                                                                                     50.85%
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with
