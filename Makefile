@@ -10,6 +10,9 @@ ROOT      := $(CURDIR)
 BUILD     := build/flow
 STAMPS    := $(BUILD)/stamps
 RESULTS   := $(BUILD)/results/ihp-sg13g2/srp/base
+ECO       := $(BUILD)/results/ihp-sg13g2/srp/eco
+TIMING    := $(BUILD)/timing
+THREADS   ?= 8
 CHECKS    := $(BUILD)/checks
 
 # Sources from design.json unless VERILOG_FILES is given
@@ -23,12 +26,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(ROOT)/flow/config.mk \
         WORK_HOME=$(ROOT)/$(BUILD) \
         SRP_ROOT=$(ROOT) \
+        NUM_CORES=$(THREADS) \
         $(if $(VERILOG_FILES),VERILOG_FILES="$(abspath $(VERILOG_FILES))")
 
-OPENROAD := openroad -no_splash -threads 8 -exit
+OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: ci ci-signoff ci-early synth floorplan place cts grt route finish signoff own-checks own-rejects \
-        ci-flow check-floorplan check-floorplan-rejects picture picture-routed timing clock-report \
+.PHONY: ci ci-signoff ci-early synth floorplan place cts grt route finish eco signoff own-checks own-rejects \
+        ci-flow check-floorplan check-floorplan-rejects picture picture-routed timing routed-timing clock-report \
         gds lef liberty netlist spef sdc FORCE
 
 # ------------------------------------------------------------------
@@ -46,6 +50,8 @@ cts_inputs       = $(STAMPS)/place.hash flow/pre_cts.tcl flow/clock_wires.tcl fl
 grt_inputs       = $(STAMPS)/cts.hash
 route_inputs     = $(STAMPS)/grt.hash flow/fill.tcl flow/antenna.tcl
 finish_inputs    = $(STAMPS)/route.hash
+eco_inputs       = $(STAMPS)/finish.hash flow/eco.tcl flow/extract.tcl flow/report_final.tcl flow/layer_rc.tcl \
+                   flow/fastroute.tcl constraints/flow.sdc constraints/func.sdc constraints/srp.sdc
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash
@@ -53,6 +59,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash
 $(STAMPS)/grt.hash: $(STAMPS)/cts.hash
 $(STAMPS)/route.hash: $(STAMPS)/grt.hash
 $(STAMPS)/finish.hash: $(STAMPS)/route.hash
+$(STAMPS)/eco.hash: $(STAMPS)/finish.hash
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -108,6 +115,39 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 	$(ORFS) do-gds
 	@mkdir -p $(CHECKS)
 	CLOCK_DB=$(RESULTS)/6_final.odb $(OPENROAD) -log $(CHECKS)/clock_final.log flow/report_clock.tcl
+	touch $@
+
+# ------------------------------------------------------------------
+# Post-route ECO
+# ------------------------------------------------------------------
+
+# Extraction and timing of a routed database as sign-off sees them, one
+# corner a session: $(call final_timing,results folder,output folder)
+define final_timing
+	@mkdir -p $(2)
+	EXTRACT_DB=$(1)/6_final.odb SPEF_DIR=$(2) $(OPENROAD) -log $(2)/extract.log flow/extract.tcl
+	for corner in slow typ fast; do \
+	  REPORT_CORNER=$$corner REPORT_DB=$(1)/6_final.odb SPEF_DIR=$(2) \
+	    $(OPENROAD) -log $(2)/timing_$$corner.log flow/report_final.tcl || exit 1; \
+	done
+	grep -h '^corner ' $(2)/timing_slow.log $(2)/timing_typ.log $(2)/timing_fast.log | tee $(2)/summary.txt
+endef
+
+routed-timing: finish
+	$(call final_timing,$(RESULTS),$(TIMING)/routed)
+
+# The ECO starts from the finished block, so the base variant stays as
+# sign-off judged it, and writes 6_1_fill.odb of the variant eco, from
+# which the platform's last steps build 6_final and the GDS
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/finish.done
+	$(call final_timing,$(RESULTS),$(TIMING)/routed)
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DB=$(ROOT)/$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(ROOT)/$(TIMING)/routed run
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc
+	$(call final_timing,$(ECO),$(TIMING)/eco)
 	touch $@
 
 # ------------------------------------------------------------------
@@ -200,23 +240,23 @@ sdc:     $(VIEWS)/srp.sdc
 lef:     $(VIEWS)/srp.lef
 liberty: $(VIEWS)/srp_slow.lib $(VIEWS)/srp_fast.lib $(VIEWS)/srp_typ.lib
 
-$(VIEWS)/srp.gds:  $(STAMPS)/finish.done ; @mkdir -p $(@D); cp $(RESULTS)/6_final.gds $@
-$(VIEWS)/srp.v:    $(STAMPS)/finish.done ; @mkdir -p $(@D); cp $(RESULTS)/6_final.v $@
-$(VIEWS)/srp.spef: $(STAMPS)/finish.done ; @mkdir -p $(@D); cp $(RESULTS)/6_final.spef $@
+$(VIEWS)/srp.gds:  $(STAMPS)/eco.done ; @mkdir -p $(@D); cp $(ECO)/6_final.gds $@
+$(VIEWS)/srp.v:    $(STAMPS)/eco.done ; @mkdir -p $(@D); cp $(ECO)/6_final.v $@
+$(VIEWS)/srp.spef: $(STAMPS)/eco.done ; @mkdir -p $(@D); cp $(ECO)/6_final.spef $@
 
-$(VIEWS)/srp.lef: $(STAMPS)/finish.done
+$(VIEWS)/srp.lef: $(STAMPS)/eco.done
 	@mkdir -p $(@D)
 	VIEW=lef VIEW_FILE=$@ $(OPENROAD) -log $(VIEWS)/srp_lef.log flow/write_views.tcl
 
 # Functional mode on the routed block, with the reference pins that the
 # port budgets count from
-$(VIEWS)/srp.sdc: $(STAMPS)/finish.done
+$(VIEWS)/srp.sdc: $(STAMPS)/eco.done
 	@mkdir -p $(@D)
 	VIEW=sdc VIEW_CORNER=slow VIEW_FILE=$@ $(OPENROAD) -log $(VIEWS)/srp_sdc.log flow/write_views.tcl
 
 # One corner per session, or every view takes the slow corner's
 # clock-to-output times
-$(VIEWS)/srp_%.lib: $(STAMPS)/finish.done
+$(VIEWS)/srp_%.lib: $(STAMPS)/eco.done
 	@mkdir -p $(@D)
 	VIEW=liberty VIEW_CORNER=$* VIEW_FILE=$@ $(OPENROAD) -log $(VIEWS)/srp_$*.log flow/write_views.tcl
 
@@ -232,12 +272,14 @@ own-checks:
 own-rejects:
 	$(MAKE) --no-print-directory -f scripts/own.mk own-rejects
 
-# Every result is rebuilt from the sources before the full run. The own
-# checks run whatever sign-off's verdict, and either failure fails.
+# Every result is rebuilt from the sources before the full run, and
+# sign-off, the views and the own checks take the database of the ECO.
+# The own checks run whatever sign-off's verdict, and either failure
+# fails.
 signoff:
 	rm -rf $(BUILD) build/signoff/srp build/checks
-	$(MAKE) finish gds lef liberty netlist spef sdc
+	$(MAKE) eco gds lef liberty netlist spef sdc
 	status=0; \
 	$(SIGNOFF) -j 8 --record || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks OWN_RESULTS=$(ECO) || status=1; \
 	exit $$status

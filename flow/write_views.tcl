@@ -3,7 +3,7 @@
 # Abstract LEF, hand-off SDC or one corner's timing model
 # ------------------------------------------------------------------
 
-set results build/flow/results/ihp-sg13g2/srp/base
+set results build/flow/results/ihp-sg13g2/srp/eco
 read_db $results/6_final.odb
 
 if {$::env(VIEW) eq "lef"} {

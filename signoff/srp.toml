@@ -6,14 +6,16 @@
 include = "signoff/srp.limits.toml"
 design  = "design.json"
 
-# the database to judge; an earlier stage serves the logic checks
+# the database to judge, by default the post-route ECO's; an earlier
+# stage of the base flow serves the logic checks (-D flow=base)
 [vars]
 stage = "6_final"
+flow  = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/srp/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/srp/base/$stage.odb"
-gds   = "build/flow/results/ihp-sg13g2/srp/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/srp/$flow/$stage.odb"
+gds   = "build/flow/results/ihp-sg13g2/srp/$flow/6_final.gds"
 
 # ------------------------------------------------------------------
 # Macros

@@ -1,0 +1,203 @@
+# ------------------------------------------------------------------
+# eco.tcl
+# Post-route timing and electrical repair on sign-off's parasitics
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Routed block and sign-off's parasitics
+# ------------------------------------------------------------------
+
+set platform_lib $::env(PLATFORM_DIR)/lib
+set sram_lib     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# Hold is repaired at every corner, since the SRAMs' hold time is
+# longest at the slow one
+define_corners slow typ fast
+foreach {corner cell_corner sram_corner} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typ  typ_1p20V_25C   typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $platform_lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty -corner $corner $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
+  read_liberty -corner $corner $sram_lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
+}
+
+read_db $::env(ECO_SOURCE_DB)
+
+# The SPEF comes from extract.tcl, in a session of its own. Extraction
+# here would rewrite every wire, drop the router's patches and join the
+# off-track stubs at the SRAM pins into diagonals, on which the router
+# stops with DRT-1010.
+#
+# The port budgets count from the mean clock arrival, so the wires are
+# read before the SDC and again after it.
+proc read_corner_spefs {} {
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/srp_$corner.spef
+  }
+}
+read_corner_spefs
+set ::clock_tree_built 1
+read_sdc $::env(SRP_ROOT)/constraints/flow.sdc
+read_corner_spefs
+
+source $::env(SRP_ROOT)/flow/layer_rc.tcl
+source $::env(SRP_ROOT)/flow/fastroute.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+puts "Before the ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# ------------------------------------------------------------------
+# Pins of every net before the repair
+# ------------------------------------------------------------------
+
+# A net is rerouted if a pin was added or removed, or if its cell was
+# moved, turned or resized
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                    [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# Removing the fill leaves the estimator with stale nets (EST-0104).
+# Placement estimates serve the nets that the repair makes, and every
+# other net keeps its extracted wires.
+estimate_parasitics -placement
+read_corner_spefs
+
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# repair_design sizes repeaters on its own Steiner estimate, which put
+# 112 fF on a net that extraction gives 231 fF, so it leaves the misses
+# that only the extracted wires show. Each driver that still misses a
+# slew or load limit gets a strong buffer beside it.
+proc violating_pins {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+set buffered {}
+foreach pin [concat [violating_pins -max_slew] [violating_pins -max_capacitance]] {
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  if {$net ni $buffered} {
+    lappend buffered $net
+  }
+}
+set index 0
+foreach net $buffered {
+  incr index
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_buffer_$index -net_name eco_net_$index
+}
+puts "Buffered on extracted wires: $buffered"
+
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# ------------------------------------------------------------------
+# Legalization of new and resized cells
+# ------------------------------------------------------------------
+
+# Only new and resized cells may move. Every other cell keeps its
+# place, so that its routes stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ------------------------------------------------------------------
+# Routing of the changed nets
+# ------------------------------------------------------------------
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "Nets to reroute: $changed"
+
+# The router reads about 600 spacing violations back from its own
+# unchanged routes and clears them by its sixth pass, so this takes
+# about 15 minutes on two threads however few nets changed
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ------------------------------------------------------------------
+# Antennas, fill and supplies
+# ------------------------------------------------------------------
+
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr round
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+puts "After the ECO, with estimated wires on the changed nets"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force [file rootname $::env(ECO_SOURCE_DB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
