@@ -100,24 +100,29 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # repair_design sizes repeaters on its own Steiner estimate, which put
 # 112 fF on a net that extraction gives 231 fF, so it leaves the misses
-# that only the extracted wires show. Each driver that still misses a
-# slew or load limit gets a strong buffer beside it.
-proc violating_pins {check} {
+# that only the extracted wires show. Each driver within 5% of a slew or
+# load limit on those wires gets a strong buffer beside it.
+proc pins_near_limit {check} {
   sta::redirect_string_begin
-  report_check_types $check -violators -digits 3
+  report_check_types $check -max_count 10000 -digits 4
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text \n] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit value slack]
+        && $slack < 0.05 * $limit} {
+      lappend pins $pin
     }
   }
   return $pins
 }
 
 set buffered {}
-foreach pin [concat [violating_pins -max_slew] [violating_pins -max_capacitance]] {
-  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+foreach pin [concat [pins_near_limit -max_slew] [pins_near_limit -max_capacitance]] {
+  set object [get_pins -quiet $pin]
+  if {$object eq ""} {
+    set object [get_ports $pin]
+  }
+  set net [get_full_name [get_nets -of_objects $object]]
   if {$net ni $buffered} {
     lappend buffered $net
   }
