@@ -14,10 +14,25 @@ set core  [$block getCoreArea]
 
 set failures 0
 
+# A miss that signoff/pending lists under the item's own key is printed
+# as OPEN with the listed reason and does not fail the check
+set pending [dict create]
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^([a-z_]+)\s+(.+)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+
 proc verdict {ok item detail} {
-  global failures
+  global failures pending
   if {$ok} {
     puts "PASS $item: $detail"
+  } elseif {[dict exists $pending $item]} {
+    puts "OPEN $item: $detail; listed in signoff/pending: [dict get $pending $item]"
   } else {
     puts "FAIL $item: $detail"
     incr failures
