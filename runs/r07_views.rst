@@ -3,9 +3,9 @@
 .. Hand-off views of run 9 and their read-back
 .. ------------------------------------------------------------------
 
-=============================================
-Run N: hand-off views of run 9 and read-back
-=============================================
+===========================================
+Hand-off views of run 9 and their read-back
+===========================================
 
 1 Result
 ========
