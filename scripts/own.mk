@@ -249,10 +249,14 @@ POWER_NETLIST    := $(OWN_OUT)/netlists/$(basename $(notdir $(POWER_DB))).v
 POWER_WINDOWS    := full_load ingest_only search_only idle
 
 # The bench writes no files: the wrapper turns on the dump
-$(POWER_WORK)/obj/power_sim: $(POWER_NETLIST) $(OWN_BENCH_FILES) $(OWN_SCRIPTS)/power_top.sv $(OWN_SCRIPTS)/clock_gate_model.sv $(OWN_OUT)/models/cells.v
+# The bench plants its BIST faults through its own macro models, which
+# it imports, so the workload runs on them as in sign-off's runs
+POWER_SRAM_MODELS := tb/srp_tb_macros.sv
+
+$(POWER_WORK)/obj/power_sim: $(POWER_NETLIST) $(OWN_BENCH_FILES) $(POWER_SRAM_MODELS) $(OWN_SCRIPTS)/power_top.sv $(OWN_SCRIPTS)/clock_gate_model.sv $(OWN_OUT)/models/cells.v
 	@mkdir -p $(POWER_WORK)
 	$(OWN_VERILATOR) --trace --trace-underscore --Mdir $(@D) -o power_sim --top-module power_top \
-	  $(OWN_BENCH_FILES) $(OWN_SCRIPTS)/power_top.sv $(OWN_SCRIPTS)/clock_gate_model.sv $(OWN_OUT)/models/cells.v $(OWN_SRAM_MODELS) $< \
+	  $(POWER_SRAM_MODELS) $(OWN_BENCH_FILES) $(OWN_SCRIPTS)/power_top.sv $(OWN_SCRIPTS)/clock_gate_model.sv $(OWN_OUT)/models/cells.v $< \
 	  > $(POWER_WORK)/build.log 2>&1 || { tail -20 $(POWER_WORK)/build.log; echo "FAIL power ratios: Verilator build"; exit 1; }
 
 $(POWER_WORK)/workload.vcd: $(POWER_WORK)/obj/power_sim
