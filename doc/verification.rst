@@ -137,7 +137,10 @@ The figures below were measured with the commands
     signoff run signoff/srp.toml --only design,bench,mutants -j 2
     signoff run signoff/srp.toml --only coverage,gatesim,macros -j 2
 
-on the RTL of the freeze (commit 84bb287). The ``gatesim`` check ran all 12
+on the RTL of the freeze (commit 84bb287), with the bench of this section.
+The CI run of commit ae9facb (changed lane and ring node) gave the same
+mutant and coverage figures, and the ``gatesim`` figures of the final runs
+are given in the run records. The ``gatesim`` check ran all 12
 runs on the synthesized and the final netlist of the same RTL, each from
 three random starts and from all ones, and the ``macros`` check found the
 pins of both models equal to the LEF. The figures are given in the table
@@ -165,8 +168,8 @@ data background stuck at 0). Mutant 22 (BIST write strobe inverted at the
 last operation) writes once in the cycle after BIST_EN rises, and the first
 March element overwrites that word, so only the pin rule of the models sees
 it, in the ``bist`` run. Mutant 17 is caught by ``reset_clk +seed=1``. Run
-alone against mutant 17, the sweep of section 1.3 fails at the eight steps
-from 43 ns to 113 ns with each of the seeds 1, 3, 5, 7, 9 and 11, whose
+alone against mutant 17, the sweep of section 1.3 (then 18 steps from 43 ns)
+fails at the eight steps from 43 ns to 113 ns with each of the seeds 1, 3, 5, 7, 9 and 11, whose
 ``ring_clk`` phases span 2.7 ns to 33.9 ns.
 
 2.1 Search latency
@@ -199,18 +202,22 @@ changed to remove them.
 ========  =============================================  ====================================================
 mutant    change                                         reason it survives
 ========  =============================================  ====================================================
-101       column operand valid stuck at 1                the extra accumulate steps are overwritten before
+100       column operand valid stuck at 1                the extra accumulate steps are overwritten before
                                                          step 0 or land after the result is taken
-104       search best-clear flag without reset           it only clears a best that is already empty, and the
+103       search best-clear flag without reset           it only clears a best that is already empty, and the
                                                          first search clock reloads it
-109       valley-15 records counted in lane 1            they land at lane addresses 480 to 511, which
-                                                         nothing reads
-92        search phase bit 2 stuck at 1 outside ISSUE    the search enters ISSUE only from LOAD or from a
+108       valley-15 records made lane operations         they count at lane addresses 480 to 511, which
+                                                         nothing reads, and only raise the macro's enables
+91        search phase bit 2 stuck at 1 outside ISSUE    the search enters ISSUE only from LOAD or from a
                                                          split, and both reset the phase, so the bad phase
                                                          is never used; the mutants check proved it
                                                          equivalent in one run and left it undecided in
                                                          others
 ========  =============================================  ====================================================
+
+The numbers are those of the mutants check on the RTL of commit ae9facb
+(the changed lane and ring node), where the draw renumbered the survivors
+of the freeze (101, 104, 109 and 92 there).
 
 4 Weaknesses
 ============
