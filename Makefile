@@ -46,7 +46,7 @@ synth_inputs     = design.json $(RTL_FILES) flow/config.mk constraints/flow.sdc 
 floorplan_inputs = $(STAMPS)/synth.hash flow/layer_rc.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl
 place_inputs     = $(STAMPS)/floorplan.hash flow/pins.tcl flow/scan_stitch.tcl
-cts_inputs       = $(STAMPS)/place.hash flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/clock_fanout.tcl flow/clock_balance.tcl
+cts_inputs       = $(STAMPS)/place.hash flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl flow/clock_fanout.tcl flow/clock_balance.tcl
 grt_inputs       = $(STAMPS)/cts.hash flow/grt_repair.tcl
 route_inputs     = $(STAMPS)/grt.hash flow/fill.tcl flow/antenna.tcl
 finish_inputs    = $(STAMPS)/route.hash

@@ -12,9 +12,6 @@
 set ::clock_tree_built 1
 source $::env(SRP_SDC_FILE)
 source $::env(SRP_ROOT)/flow/clock_wires.tcl
-
-# Leaf buffers first, so that the SRAM clock pins climb the final tree
-source $::env(SRP_ROOT)/flow/clock_leaves.tcl
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
