@@ -96,6 +96,40 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_corner_spefs
 
+# The tree builder can place a leaf buffer far from its registers (820 um
+# from four merge registers in run 12), and sign-off holds clock pins to
+# 150 ps of slew at the typical corner. report_final.tcl lists the pins
+# above it on the routed wires. Each net with such pins gets a buffer at
+# their centre, which drives them.
+set clock_pins [dict create]
+set listed [open $::env(ECO_SPEF_DIR)/clock_slew.txt]
+foreach line [split [read $listed] \n] {
+  if {[llength $line] == 3} {
+    dict lappend clock_pins [lindex $line 0] [lindex $line 1]
+  }
+}
+close $listed
+
+set index 0
+dict for {net pins} $clock_pins {
+  incr index
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_16 \
+                -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index]
+  set buffer [sta::sta_to_db_inst $buffer]
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  puts "Clock net $net: [llength $pins] pins above 150 ps, [$buffer getName] at their centre"
+}
+puts "Clock nets buffered: $index"
+
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # repair_design sizes repeaters on its own Steiner estimate, which put

@@ -42,3 +42,23 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 puts [format "corner %-4s setup %7.3f ns  hold %7.3f ns  slew %d  cap %d" $corner \
         [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# ------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------
+
+# Sign-off holds register clock pins to 150 ps of slew at the typical
+# corner. The pins above it go to a file that the ECO reads.
+if {$corner eq "typ"} {
+  set clock_pins [open $::env(SPEF_DIR)/clock_slew.txt w]
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 0.150} {
+      puts $clock_pins "[get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] [format %.3f $slew]"
+      incr count
+    }
+  }
+  close $clock_pins
+  puts "clock pins above 150 ps at the typical corner: $count"
+}
