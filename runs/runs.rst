@@ -40,6 +40,11 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
      a8eb1b7                                                                         global routing
 11   a8eb1b7     sign-off            +0.463    0.00       -0.023    0         0      43,990 cells, 755,841 um2,        ``r08_new_lane.rst``
                                                                                      50.85%
+12   c0f91f1     sign-off            -0.182    -0.731     .         0         0      sized grid                        ``r09_grid_eco.rst``
+13   083f999     sign-off (ECO)      +0.105    0.00       +0.041    0         0      44,214 cells, 50.91%              ``r09_grid_eco.rst``
+14   2898279     clock tree          .         .          .         .         .      stopped, leaf buffers moved       ``r09_grid_eco.rst``
+15   defce8f     SIGNOFF PASS        +0.105    0.00       +0.053    0         0      44,217 cells, 758,205 um2,        ``r09_grid_eco.rst``
+                                                                                     50.91%
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with

@@ -1,4 +1,5 @@
 name,figure,value
+srp,bench_four_pick_latency_cycles,4422
 srp,bench_full_load_end_ns,144224
 srp,bench_full_load_start_ns,126248
 srp,bench_idle_end_ns,201526
@@ -6,19 +7,21 @@ srp,bench_idle_start_ns,183194
 srp,bench_ingest_only_end_ns,45966.2
 srp,bench_ingest_only_start_ns,11838.4
 srp,bench_latency_cycles,2638
+srp,bench_picks_per_slice,12.75
+srp,bench_scored_picks_per_slice,27.5
 srp,bench_search_only_end_ns,182360
 srp,bench_search_only_start_ns,164376
 srp,bench_slice_cycles,4576
-srp,cell_area_um2,804216
-srp,core_area_um2,4.14602e+06
-srp,die_area_um2,4.23734e+06
-srp,excepted_endpoints,13996
+srp,cell_area_um2,758205
+srp,core_area_um2,4.1697e+06
+srp,die_area_um2,4.26129e+06
+srp,excepted_endpoints,13108
 srp,exceptions,14
-srp,hold_slack_ns,-0.019157
+srp,hold_slack_ns,0.05299
 srp,max_delays_ns,48.333
 srp,period_ns,8.333
-srp,power_mw,114.909
-srp,setup_slack_ns,-0.094519
-srp,synth_cells,39854
-srp,timed_endpoints,47667
-srp,wire_length_um,2.63978e+06
+srp,power_mw,105.427
+srp,setup_slack_ns,0.104687
+srp,synth_cells,38272
+srp,timed_endpoints,44551
+srp,wire_length_um,2.58735e+06

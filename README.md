@@ -10,51 +10,50 @@ single-port stores.
 
 ![Routed srp block: eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1](runs/srp_routed.png)
 
-The block is **not signed off**. The full `make signoff` run of commit
-a284415 rebuilt the block from the sources to GDS and ran `signoff` in the
-modes `func`, `shift` and `mbist` at every corner. DRC, LVS, antennas, the
-power grid, IR drop, equivalence, crossings, gate-level simulation (memory
-BIST included) and clock limits passed. Setup missed by 95 ps at one
-endpoint, hold by 19 ps at one SRAM BIST pin, and the slew and load limits
-at four pins. The project's own checks miss the ingest-only power ratio
-and the supply current density. Every miss stands in `signoff/pending`
-with its figure, and `signoff` run again on that build with the list gives
-`SIGNOFF OPEN`. `runs/r05_first_signoff.rst` records both runs.
-
-The RTL is frozen at commit 84bb287. A later RTL change needs a reason from
-a report, a review finding or a failing test, written in its commit.
+`make signoff` from a clean checkout of commit defce8f (run 15) ends in
+**SIGNOFF PASS**: all 29 checks of `signoff` pass in the modes `func`,
+`shift` and `mbist` at every corner, among them DRC, LVS, antennas, slack,
+electrical limits, clocks, the power grid, IR drop, equivalence, crossings
+and gate-level simulation with memory BIST on the final netlist. Of the
+project's own checks, all pass except utilization: the outline is fixed by
+the locked die-area goal, and the lane change after the freeze lowered the
+utilization to 50.91% against 52% +- 1. That miss stands in
+`signoff/pending` with its reason, so the block is not released: the
+release bar of `signoff run --release` was not run in this session.
 
 ## Targets and results
 
-The figures come from the full sign-off run of commit a284415 (run 9) and
-its own checks (`runs/r05_first_signoff.rst`); the current-density figure
-is the check of commit 93d2834 on that run's sign-off data. Power
-figures rest on the kit's typical models with sign-off's typical
-parasitics.
+The figures come from run 15, `make signoff` from a clean checkout of
+commit defce8f (`runs/r09_grid_eco.rst`), with sign-off's parasitics. Power
+figures rest on the kit's typical cell models with sign-off's typical
+parasitics. Macro power comes from the SRAM's Liberty model and is an
+estimate.
 
-| target | specification | measured | source |
+| target | specification | measured (run 15) | source |
 |---|---|---|---|
 | throughput | at most 4,576 cycles a slice | 4,576 | `signoff` bench, `FIGURE slice_cycles` |
-| result latency | at most 4,740 cycles at four columns | 2,638 | same run, `FIGURE latency_cycles` |
-| main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup -0.095 ns at 1 of 13,194 endpoints (missed) | `signoff` slack |
-| hold | no violation at any corner | -0.019 ns at 1 endpoint, slow corner (missed) | `signoff` slack |
-| size | about 31,000 placed instances | 31,273 cells without synthesis buffers; 46,732 standard cells routed | runs/r02, runs/r05 |
-| utilization | 52% | 52.3% (804,216 um2 of cells and 1,364,641 um2 of macros in 4,146,020 um2) | own check `utilization` |
-| outline | rectangle 1.6:1 | core 2,574.7 x 1,610.3 um | `flow/config.mk` |
-| pin sides | stream west, offset and ring east, test south | as specified | `scripts/check_floorplan.tcl` |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | as specified | `scripts/check_floorplan.tcl`, `signoff` routing |
-| supply taps | five per rail on TopMetal1, north and south | 3 + 2 per rail | `scripts/check_floorplan.tcl` |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns at every corner | slow 2.783 / 0.508 ns, typical 1.789 / 0.321 ns, fast 1.264 / 0.259 ns | own check `clock-tree` |
-| standard-cell power ratios | idle 15%, ingest 45%, search 85% of full load | idle 10.1%, ingest 54.9% (missed), search 55.4% | own check `power-ratios` |
-| static IR drop | 2% at 1.25 times full load | passed | `signoff` ir |
-| supply current density | under 70% of the LEF's DC limit at 1.25 times load | Metal1 148.0%, Metal5 119.0% of that bound (missed) | own check `current-density` |
-| memory BIST | passes on all ten macros in the final netlist | passed, synthesized and final netlist, three random starts and all ones | `signoff` gatesim |
-| scan | eight chains shift through every flop | 8 chains, 6,042 flops, passed | own check `scan-shift` |
-| outputs after reset | no control output unknown | passed on RTL and the final netlist | own check `xprop` |
+| result latency | at most 4,740 cycles at four columns | 2,638 workload, 4,422 with four picks a valley | bench `latency_cycles`, `four_pick_latency_cycles` |
+| main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup +0.105 ns, every mode and corner | `signoff` slack |
+| hold | no violation at any corner | +0.053 ns worst (fast corner) | `signoff` slack |
+| slew, load, fanout | Liberty and SDC limits | no violation | `signoff` electrical |
+| clock-pin slew | at most 150 ps at typical | 143 ps | `signoff` clocks |
+| size | about 31,000 placed instances | 29,998 logic cells; 44,217 placed cells | `signoff` size |
+| utilization | 52% | 50.91% (missed, listed) | own check `utilization` |
+| outline | rectangle 1.6:1 | die 2,603.52 x 1,636.74 um (locked goal) | `signoff` goals |
+| pin sides and layers | stream west, offset and ring east, test south; Metal1 to TopMetal1 | as specified | `scripts/check_floorplan.tcl`, abstract LEF check |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | slow 2.852 / 0.537 ns, typical 1.865 / 0.373, fast 1.303 / 0.272 | own check `clock-tree` |
+| power ratios | idle 15%, ingest 45%, search 85% | idle 13.0%, ingest 43.5%, search 69.5% of 39.07 mW | own check `power-ratios` |
+| static IR drop | 2% at 1.25 times full load | 0.86% at full load (1.07% at 1.25 times) | `signoff` ir |
+| current density | under 70% of the LEF DC limit at 1.25 times load | Metal1 66.5% of that bound, Metal5 61.9% | own check `current-density` |
+| memory BIST | passes on all ten macros in the final netlist | passes; planted faults reported on the right macro | `signoff` gatesim |
+| mutants, coverage | signoff bars | 100% all, 80% control; 99.7% lines, 98.6% branches | `signoff` mutants, coverage |
+| scan, four-state | every chain shifts; no unknown output after reset | 8 chains, 5,594 flops; 0 unknown | own checks |
 
-At the freeze the routed standard-cell area is 804,216 um2. With the
-macros' 1,364,641 um2, 52% utilization and 1.6:1 give a core of
-2,583.4 x 1,614.1 um (5,382 sites by 427 rows), the outline to be fixed.
+The outline was fixed at the RTL freeze (core 2,583.36 x 1,614.06 um,
+5,382 sites by 427 rows, die 4,261,285 um2, the locked goal). The lane
+was changed after the freeze to cut the ingest-side power and to remove
+the update loop (specification, section 2.1; review findings LR-1 to LR-6
+in `doc/design_review.rst`), which lowered the utilization on that outline.
 
 ## Layout of the repository
 
@@ -96,7 +95,7 @@ the full sign-off with `--record`, then the project's own checks of what
 `signoff` does not measure (scan shift through every chain, four-state
 simulation after reset on RTL and netlist, clock insertion and skew,
 utilization, power ratios of the four workload windows, supply current
-density). It took 77 minutes on 8 threads in run 9 (`runs/r05_first_signoff.rst`). Each own check is shown
+density). It took 97 minutes on 8 threads in run 15 (`runs/r09_grid_eco.rst`), the post-route ECO stage included. Each own check is shown
 to reject a bad input with `make own-rejects`.
 
 Other targets are `make synth`, `make floorplan`, `make place`,
