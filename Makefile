@@ -210,8 +210,8 @@ picture: place
 	$(OPENROAD) <(echo "read_db $(RESULTS)/3_3_place_gp.odb; write_def $(BUILD)/srp_placed.def")
 	python3 flow/picture.py $(BUILD)/srp_placed.def $(BUILD)/srp_placed.png $(LEFS)
 
-picture-routed: finish
-	python3 flow/picture.py $(RESULTS)/6_final.def $(BUILD)/srp_routed.png $(LEFS)
+picture-routed: eco
+	python3 flow/picture.py $(ECO)/6_final.def $(BUILD)/srp_routed.png $(LEFS)
 
 # ------------------------------------------------------------------
 # Continuous integration
