@@ -45,6 +45,9 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
 14   2898279     clock tree          .         .          .         .         .      stopped, leaf buffers moved       ``r09_grid_eco.rst``
 15   defce8f     SIGNOFF PASS        +0.105    0.00       +0.053    0         0      44,217 cells, 758,205 um2,        ``r09_grid_eco.rst``
                                                                                      50.91%
+16   735c4d2     SIGNOFF PASS,       +0.309    0.00       +0.057    0         0      44,343 cells, 761,068 um2,        ``r10_outline.rst``
+     (outline)   own clock tree                                                      51.23%, smaller core
+                 failed
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with

@@ -10,16 +10,22 @@ single-port stores.
 
 ![Routed srp block of run 15: eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1](runs/srp_routed.png)
 
-`make signoff` from a clean checkout of commit defce8f (run 15) ends in
-**SIGNOFF PASS**: all 29 checks of `signoff` pass in the modes `func`,
-`shift` and `mbist` at every corner, among them DRC, LVS, antennas, slack,
-electrical limits, clocks, the power grid, IR drop, equivalence, crossings
-and gate-level simulation with memory BIST on the final netlist. Of the
-project's own checks, all pass except utilization: the outline is fixed by
-the locked die-area goal, and the lane change after the freeze lowered the
-utilization to 50.91% against 52% +- 1. That miss stands in
-`signoff/pending` with its reason, so the block is not released: the
-release bar of `signoff run --release` was not run in this session.
+This is release 1.0 of `srp`. `make signoff` from a clean checkout of
+commit defce8f (run 15) ends in **SIGNOFF PASS**: all 29 checks of
+`signoff` pass in the modes `func`, `shift` and `mbist` at every corner,
+among them DRC, LVS, antennas, slack, electrical limits, clocks, the power
+grid, IR drop, equivalence, crossings and gate-level simulation with memory
+BIST on the final netlist, and `signoff run signoff/srp.toml --release`
+passes on that build. The release's own clean-checkout run is recorded in
+`runs/r11_release.rst`.
+
+The block is not fully signed off. Of the project's own checks, all pass
+except utilization: 50.91% against 52% +- 1. The outline is held by the
+locked die-area goal, and the lane change after the freeze removed 1,503
+cells. The smallest outline inside that goal reached 51.23% but put the
+clock insertion at 3.294 ns against 3.0 ns (run 16,
+`runs/r10_outline.rst`), so it was not kept. The miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -54,6 +60,8 @@ The outline was fixed at the RTL freeze (core 2,583.36 x 1,614.06 um,
 was changed after the freeze to cut the ingest-side power and to remove
 the update loop (specification, section 2.1; review findings LR-1 to LR-6
 in `doc/design_review.rst`), which lowered the utilization on that outline.
+The block has no hardened partition, so sign-off's timing is already flat
+and the project has no flat-timing script of its own.
 
 ## Layout of the repository
 
