@@ -48,6 +48,9 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
 16   735c4d2     SIGNOFF PASS,       +0.309    0.00       +0.057    0         0      44,343 cells, 761,068 um2,        ``r10_outline.rst``
      (outline)   own clock tree                                                      51.23%, smaller core
                  failed
+17   b708c23     SIGNOFF PASS,       +0.105    0.00       +0.053    0         0      44,217 cells, 758,205 um2,        ``r11_release.rst``,
+     (1.0)       release bars                                                        50.91%, as run 15                 ``r12_power.rst``
+                 passed
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with

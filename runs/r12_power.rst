@@ -1,0 +1,130 @@
+.. ------------------------------------------------------------------
+.. r12_power.rst
+.. Power of the four workloads, run 17
+.. ------------------------------------------------------------------
+
+=====================================
+Run 17: power of the four workloads
+=====================================
+
+1 Method
+========
+
+The power figures below come from run 17, ``make signoff`` from a clean
+clone of commit b708c23, through the own check ``power-ratios``
+(``scripts/own.mk``). The routed netlist of the ECO's database was
+simulated with Verilator in the bench's sustained workload, with the
+bench's own SRAM models, and the value change dump was cut into the four
+windows that the bench prints as FIGURE lines. OpenROAD then read the
+database, the kit's typical Liberty (1.20 V, 25 C) for cells and macros,
+sign-off's extracted typical SPEF (capacitance scale 1.0) and each
+window's activity, with propagated clocks, and reported the power of the
+window.
+
+The windows are given in the table below, with the share of the design's
+pins that took their activity from the dump.
+
+=============  ===========  ===========  ======  ===============
+window         start (ns)   end (ns)     cycles  pins annotated
+=============  ===========  ===========  ======  ===============
+full load      126,247.6    144,224.0    2,157   100% (139,572)
+ingest only    11,838.4     45,966.2     4,095   100% (139,572)
+search only    164,375.6    182,360.4    2,158   100% (139,572)
+idle           183,193.7    201,526.3    2,200   100% (139,572)
+=============  ===========  ===========  ======  ===============
+
+Full load is the window in which slice N is searched while slice N+1 is
+ingested. Ingest only is the first slice before any search, search only the
+search of the last slice with no ingest, and idle the engine after the last
+result with the clocks running.
+
+In the sustained workload the search accepted 12.75 picks a slice and
+scored 27.5 (FIGURE lines ``picks_per_slice`` and
+``scored_picks_per_slice``), and its result latency was 2,638 cycles (480 of merge and 2,158 of
+search). The
+specification's figure of about 4,100 cycles at four columns assumes four
+picks in every valley. The bench case ``four_picks``, in which every valley
+takes four accepted picks, measured 4,422 cycles against the bound of
+4,740 (*SRP soft-read placement engine: verification*, section 2.1).
+
+2 Power by window
+=================
+
+Standard-cell power is split into OpenROAD's groups in the table below,
+in mW. The macro column rests on the typical SRAM Liberty's internal power
+tables and is an estimate.
+
+===========  =========  =============  =====  ==========  ===========  ==========
+window       registers  combinational  clock  cells (mW)  macros (mW)  total (mW)
+===========  =========  =============  =====  ==========  ===========  ==========
+full load    14.49      6.09           18.49  39.07       66.28        105.35
+ingest only  5.69       2.09           9.22   16.99       66.54        83.54
+search only  10.13      4.61           12.39  27.14       0.06         27.19
+idle         1.33       0.63           3.11   5.08        0.00         5.08
+===========  =========  =============  =====  ==========  ===========  ==========
+
+The specification's limits hold on standard-cell power, and the ratios to
+full load are as follows.
+
+============  ===========  ======  =======
+window        ratio        limit   result
+============  ===========  ======  =======
+idle          13.0%         15%     pass
+ingest only   43.5%         45%     pass
+search only   69.5%         85%     pass
+============  ===========  ======  =======
+
+Sign-off's own power check, on the full-load window of the same netlist,
+read 105.43 mW in total, of which 66.30 mW in macros, against
+105.35 mW here.
+
+3 Power by unit
+===============
+
+The own check writes the standard-cell power of each window by unit
+(instance prefix) and by kind of cell in ``breakdown.txt``. The excerpt
+below gives the full-load and ingest-only windows in mW, with the cell
+counts left out (clock gates, clock tree, hold buffers, logic, port
+buffers, registers and repair buffers).
+
+::
+
+    full_load: standard cells 39.07 mW
+    unit       total   gate   tree   hold  logic   port   regs  repair
+    array      18.10   0.04   6.58   0.01   2.88   0.00   7.60    1.00
+    lanes      11.76   0.13   5.96   0.12   0.52   0.00   4.48    0.54
+    search      3.42   0.08   1.98   0.00   0.06   0.00   1.22    0.08
+    ingest      3.08   0.01   1.78   0.10   0.00   0.17   0.70    0.31
+    control     0.86   0.01   0.66   0.00   0.00   0.00   0.19    0.00
+    ring        0.79   0.00   0.58   0.00   0.00   0.00   0.20    0.00
+    shared      0.77   0.00   0.53   0.21   0.00   0.00   0.00    0.03
+    stores      0.13   0.01   0.07   0.00   0.00   0.00   0.05    0.00
+    BIST        0.08   0.00   0.00   0.00   0.04   0.00   0.01    0.02
+    output      0.04   0.00   0.02   0.00   0.00   0.00   0.01    0.00
+    merge       0.03   0.00   0.01   0.00   0.00   0.00   0.02    0.00
+    all        39.07   0.28  18.17   0.45   3.52   0.17  14.49    1.99
+    ingest_only: standard cells 16.99 mW
+    unit       total   gate   tree   hold  logic   port   regs  repair
+    lanes      11.91   0.13   5.96   0.14   0.56   0.00   4.56    0.55
+    ingest      3.08   0.01   1.78   0.10   0.00   0.17   0.70    0.31
+    control     0.86   0.01   0.66   0.00   0.00   0.00   0.19    0.00
+    ring        0.79   0.00   0.58   0.00   0.00   0.00   0.20    0.00
+    shared      0.25   0.00   0.04   0.21   0.00   0.00   0.00    0.00
+    BIST        0.06   0.00   0.00   0.00   0.04   0.00   0.01    0.01
+    array       0.01   0.00   0.00   0.00   0.00   0.00   0.01    0.00
+    search      0.01   0.00   0.00   0.00   0.00   0.00   0.01    0.00
+    merge       0.01   0.00   0.00   0.00   0.00   0.00   0.00    0.00
+    stores      0.00   0.00   0.00   0.00   0.00   0.00   0.00    0.00
+    output      0.00   0.00   0.00   0.00   0.00   0.00   0.00    0.00
+    all        16.99   0.16   9.02   0.46   0.61   0.17   5.69    0.89
+
+The array and the search side take most of the full-load power, and the
+lanes most of the ingest side. In the ingest-only window the lanes' clock
+tree (about 6 mW) and registers (about 4.5 mW) dominate.
+
+4 Not measured
+==============
+
+Macro power was not characterised on extracted parasitics, so the macro
+column is an estimate from the typical Liberty. Leakage was taken at the
+typical corner only. Power at the slow and fast corners was not run.

@@ -15,9 +15,10 @@ commit defce8f (run 15) ends in **SIGNOFF PASS**: all 29 checks of
 `signoff` pass in the modes `func`, `shift` and `mbist` at every corner,
 among them DRC, LVS, antennas, slack, electrical limits, clocks, the power
 grid, IR drop, equivalence, crossings and gate-level simulation with memory
-BIST on the final netlist, and `signoff run signoff/srp.toml --release`
-passes on that build. The release's own clean-checkout run is recorded in
-`runs/r11_release.rst`.
+BIST on the final netlist. Run 17, `make signoff` from a clean checkout of
+the release commit b708c23, gave the same figures, and
+`signoff run signoff/srp.toml --release` passed on its build
+(`runs/r11_release.rst`).
 
 The block is not fully signed off. Of the project's own checks, all pass
 except utilization: 50.91% against 52% +- 1. The outline is held by the
@@ -30,12 +31,13 @@ clock insertion at 3.294 ns against 3.0 ns (run 16,
 ## Targets and results
 
 The figures come from run 15, `make signoff` from a clean checkout of
-commit defce8f (`runs/r09_grid_eco.rst`), with sign-off's parasitics. Power
-figures rest on the kit's typical cell models with sign-off's typical
-parasitics. Macro power comes from the SRAM's Liberty model and is an
-estimate.
+commit defce8f (`runs/r09_grid_eco.rst`), with sign-off's parasitics, and
+run 17 of the release commit b708c23 repeated each of them. Power figures
+rest on the kit's typical cell models with sign-off's typical parasitics
+(`runs/r12_power.rst` gives the four windows). Macro power comes from the
+SRAM's Liberty model and is an estimate.
 
-| target | specification | measured (run 15) | source |
+| target | specification | measured (runs 15 and 17) | source |
 |---|---|---|---|
 | throughput | at most 4,576 cycles a slice | 4,576 | `signoff` bench, `FIGURE slice_cycles` |
 | result latency | at most 4,740 cycles at four columns | 2,638 workload, 4,422 with four picks a valley | bench `latency_cycles`, `four_pick_latency_cycles` |
