@@ -8,7 +8,7 @@ mutual-information gain. It is one flat hardened block in IHP SG13G2, clocked
 at 120 MHz at the slow corner, with eight two-port lane SRAMs and two
 single-port stores.
 
-![Routed srp block of run 15: eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1](runs/srp_routed.png)
+![Routed srp block of runs 15 and 17 (the same layout): eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1](runs/srp_routed.png)
 
 This is release 1.0 of `srp`. `make signoff` from a clean checkout of
 commit defce8f (run 15) ends in **SIGNOFF PASS**: all 29 checks of
