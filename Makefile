@@ -151,6 +151,28 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/finish.done
 	touch $@
 
 # ------------------------------------------------------------------
+# Functional ECO: pick limit
+# ------------------------------------------------------------------
+
+# The frozen RTL, model and bench stay as release 1.1 has them. The
+# change is a set of patches in eco/, applied here to a copy.
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SRC     := build/eco/src
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 

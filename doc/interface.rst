@@ -12,8 +12,8 @@ SRP soft-read placement engine: interface
 
 The engine receives the cell records of one slice of 32,768 cells from the
 channel read buffer, counts them into a two-class histogram of 15 valleys by
-32 fine bins, and returns up to four soft-read boundaries per valley, chosen
-one at a time by the largest gain in mutual information between the class bit
+32 fine bins, and returns up to four soft-read boundaries per valley (fewer
+when the setup word sets a pick limit), chosen one at a time by the largest gain in mutual information between the class bit
 and the bin region. The results leave on the offset port in valley order.
 
 A slice arrives as 4,096 beats of eight records. The engine accepts a new
@@ -161,11 +161,15 @@ The winner is accepted when
 
 where ``threshold`` is the setup field of section 6.2 (units of 2^-4 bit).
 An accepted pick splits its region into [lo, b) and [b, hi). A rejected
-pick ends the valley, and so does the fourth accepted pick.
+pick ends the valley, and so does the accepted pick that reaches the pick
+limit. The limit is four picks when ``pick_limit`` (section 6.2) is 0, and
+``pick_limit`` picks when it is 1, 2 or 3.
 
-The threshold is copied once, when the search of a slice starts, and that
-copy serves all 15 valleys of the slice. A setup transfer that lands later
-applies from the next slice whose search starts after it.
+The threshold and ``pick_limit`` are copied together, once, when the search
+of a slice starts, and that copy serves all 15 valleys of the slice. A setup
+transfer that lands later applies from the next slice whose search starts
+after it. A transfer that lands in the cycle in which the search of a slice
+starts applies from the next slice too.
 
 5 Result words
 ==============
@@ -193,11 +197,12 @@ bits     field            meaning
 --------------
 
 For each valley in order 0 to 14, the words of its accepted picks come in
-pick order. If the valley has four accepted picks, the fourth carries
-``last_valley``. Otherwise a terminator follows the accepted picks and
-carries ``last_valley``. The last word of valley 14 carries ``last_slice``.
-A slice therefore gives between 15 and 60 words, and every valley ends with
-exactly one word that has ``last_valley`` set. The boundary 0 in a
+pick order. If the valley reaches the pick limit, the accepted pick that
+reaches it carries ``last_valley`` and no terminator follows. Otherwise a
+terminator follows the accepted picks and carries ``last_valley``. The last
+word of valley 14 carries ``last_slice``. A slice therefore gives between
+15 and 15 x L words, where L is the pick limit (4 with ``pick_limit`` = 0),
+and every valley ends with exactly one word that has ``last_valley`` set. The boundary 0 in a
 terminator is no offset and must not be applied. An empty valley, or one
 that gives no gain of at least the threshold, gives one terminator with
 ``pick`` = 0.
@@ -241,7 +246,8 @@ bits     field         default  meaning
 =======  ============  =======  ===========================================================
 15:0     threshold     0x0400   acceptance threshold of a pick, units of 2^-4 bit (64 bits)
 16       bist_run      0        1 starts memory BIST (section 8)
-31:17    .             .        ignored
+18:17    pick_limit    0        accepted picks a valley may take: 0 gives 4, 1 to 3 give 1 to 3
+31:19    .             .        ignored
 =======  ============  =======  ===========================================================
 
 The setup register also holds a valid bit, which ``ring_update`` sets and
@@ -251,6 +257,13 @@ the valid bit clear gives the engine the default values. An update made while
 a transfer is in flight is sent when that transfer has been acknowledged, so
 the last value written always lands. A transfer lands in the ``clk`` domain
 within 8 cycles of ``ring_clk`` when no other is in flight.
+
+``pick_limit`` lets the read-retry sequencer ask for fewer soft-read
+strobes per valley than four. A word that leaves bits 18:17 at zero, as
+every setup word written for release 1.1 does, keeps four picks a valley.
+``pick_limit`` is captured in the ``clk`` domain with the threshold, by the
+same synchronized request toggle, and a transfer with the valid bit clear
+gives it the default 0.
 
 ``bist_run`` acts once. After the transfer that carries it has landed, the
 ring node clears the bit and sends one more transfer, and the engine starts

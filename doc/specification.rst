@@ -186,6 +186,17 @@ synthesis gave about 3,200 cells a column and 49,200 cells in all at six
 columns (ABC buffers included), far above 31,000 placed instances, so
 ``COLUMNS`` is 4, the nearest setting.
 
+The search copies the threshold and the pick limit of the active setup
+together when a slice starts. A pick is the last of its valley when it is
+rejected or when its pick number equals the limit less one (3 for a limit
+field of 0), so a limited valley ends on its last accepted pick with
+``last_valley`` set and gives no terminator. The limit was added after
+release 1.1 as a functional ECO on its routed database. It adds two bits to
+the ring node's setup and pending registers, to the active setup in the
+bridge and to the search's copy, and changes only the pick-end compare of
+the search controller. The two held bits cross to ``clk`` with the
+threshold, captured by the same synchronized request toggle.
+
 2.4 Output
 ----------
 
@@ -254,7 +265,7 @@ status goes from ``clk`` to ``ring_clk`` as a periodic held snapshot with the
 same handshake. Every crossing is a synchronizer, a reset synchronizer, or
 data qualified by one of them.
 
-The held setup bus has no reset, so ``ring_rst_n`` cannot tear a word that
+The held setup bus (threshold, ``pick_limit``, ``bist_run`` and valid) has no reset, so ``ring_rst_n`` cannot tear a word that
 ``clk`` is capturing. Its valid and ``bist_run`` bits have no asynchronous
 reset either. They are cleared on every ``ring_clk`` edge while the ring
 reset is asserted and on the first edge after its release, and a transfer
