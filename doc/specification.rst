@@ -651,3 +651,61 @@ merge tree that fans in from eight macros, the 14-cycle pick tail, the clock ins
 2.5 mm die with two gating levels and 18 macro clock nets, routing at the
 mouths of the lane channels, and the split of standard-cell power between
 the ingest and search sides.
+
+11 Pick-limit ECO
+=================
+
+Release 1.2 adds the pick limit of the setup register (interface
+specification, section 6.2) as a functional ECO on the routed database of
+release 1.1. The RTL, model and testbench of release 1.1 stay frozen, and
+the change is a patch that the build applies to a copy of them. The patched
+RTL is synthesized with the settings of the base flow, and the logic that
+differs from the routed netlist is copied into the routed database.
+
+11.1 Added logic
+----------------
+
+The added registers are listed in the table below. Each is a scan flop of
+the kind the base flow uses, and all reset to, or are written with, the
+default 0.
+
+==================================  =========  ==============  ==============================
+register                            bits       clock           loaded
+==================================  =========  ==============  ==============================
+``u_ring.u_node.pick_limit_q``      2          ``ring_clk``    with ``threshold_q`` (held bus)
+``u_ring.u_node.pending_data_q``    18:17      ``ring_clk``    with the pending word
+``u_ring.u_bridge.pick_limit_q``    2          setup gate      with the active threshold
+``u_search.pick_limit_q``           2          search gate     at the start of a slice
+==================================  =========  ==============  ==============================
+
+The search's pick-end compare changes from ``pick_q == 3`` to
+``pick_q == pick_limit_q - 1`` (two bits, wrapping, so 0 gives 3). It feeds
+the split decision and ``last_valley`` of the result word. The patch is
+expected to hold these eight flops and a few dozen gates. Where the routed
+netlist already has a net with the function that the patched netlist needs,
+the patch takes that net rather than a copy of its logic.
+
+11.2 Clocks, scan and crossing
+------------------------------
+
+Each added flop takes its clock from a leaf net of its own branch near its
+place: the ring node's flops from the ``ring_clk`` tree, the bridge's from
+the setup gate's branch and the search's from the search gate's branch, so
+skew stays within the limit of section 7. The new flops are stitched into
+the nearest chain of their own clock: the ``ring_clk`` flops into chain 7,
+the ``clk`` flops into the nearest of chains 0 to 6. The held bits cross
+to ``clk`` as part of the held setup bus, captured by the setup gate on the
+same synchronized request toggle as the threshold, and sign-off's crossing
+list names them with it.
+
+11.3 Layout
+-----------
+
+New cells are placed in free sites beside their loads, and every existing
+cell is locked, so that no cell of release 1.1 moves or is removed. Fill
+cells are taken out around the new cells and placed again. Only nets whose
+pins changed are rerouted, by incremental global and detailed routing.
+Antenna repair, fill and the timing repair on sign-off's parasitics follow,
+as in the post-route stage of release 1.1. The ECO has its own sign-off
+configuration with the same limits, in which ports, pins, pin order,
+outline, placement and clock tree are held to the database of release 1.1.
