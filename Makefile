@@ -172,6 +172,59 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 	done
 	touch $@
 
+# The patched RTL is synthesized with the base flow's settings, into the
+# variant limit
+LIMIT       := $(BUILD)/results/ihp-sg13g2/srp/limit
+LIMIT_RTL   := $(addprefix $(ROOT)/$(ECO_SRC)/,$(RTL_FILES))
+LIMIT_ORFS  := $(ORFS) FLOW_VARIANT=limit VERILOG_FILES="$(LIMIT_RTL)"
+limit_synth_inputs = $(ECO_PATCHES) $(synth_inputs)
+
+$(STAMPS)/limit_synth.hash: $(STAMPS)/synth.hash
+
+.PHONY: limit-synth
+
+limit-synth: $(STAMPS)/limit_synth.done
+
+$(STAMPS)/limit_synth.done: $(STAMPS)/limit_synth.hash $(ECO_SRC)/applied
+	$(LIMIT_ORFS) clean_synth
+	$(LIMIT_ORFS) synth
+	touch $@
+
+# The patch is computed against the routed netlist of the post-route
+# ECO and applied to its database, which writes 6_1_fill.odb of the
+# variant limit. Setup and hold are repaired on the extracted wires of
+# that database, with margins for the gap to sign-off's extraction.
+LIMIT_WORK   := $(BUILD)/limit
+LIMIT_TYP    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIMIT_SETUP_MARGIN ?= 0.02
+LIMIT_HOLD_MARGIN  ?= 0.03
+limit_inputs = $(STAMPS)/eco.hash $(STAMPS)/limit_synth.hash flow/eco_patch.py flow/limit_eco.tcl
+
+$(STAMPS)/limit.hash: $(STAMPS)/eco.hash $(STAMPS)/limit_synth.hash
+
+.PHONY: limit limit-patch
+
+limit: $(STAMPS)/limit.done
+limit-patch: $(LIMIT_WORK)/patch.json
+
+$(LIMIT_WORK)/patch.json: $(STAMPS)/limit.hash $(STAMPS)/eco.done $(STAMPS)/limit_synth.done
+	@mkdir -p $(LIMIT_WORK)
+	$(OPENROAD) -log $(LIMIT_WORK)/routed_netlist.log \
+	  <(echo "read_db $(ECO)/6_final.odb; write_verilog $(LIMIT_WORK)/routed.v")
+	python3 flow/eco_patch.py --routed $(LIMIT_WORK)/routed.v --patched $(LIMIT)/1_2_yosys.v \
+	  --liberty $(LIMIT_TYP) --out $@.part | tee $(LIMIT_WORK)/patch.log
+	mv $@.part $@
+
+$(STAMPS)/limit.done: $(STAMPS)/limit.hash $(LIMIT_WORK)/patch.json
+	$(LIMIT_ORFS) RUN_SCRIPT=$(ROOT)/flow/limit_eco.tcl RUN_LOG_NAME_STEM=6_0_limit \
+	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb ECO_SPEF_DIR=$(ROOT)/$(TIMING)/eco \
+	  ECO_PATCH=$(ROOT)/$(LIMIT_WORK)/patch.json ECO_CHAINS=$(ROOT)/$(RESULTS)/scan_chains.tsv \
+	  ECO_SETUP_MARGIN=$(LIMIT_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LIMIT_HOLD_MARGIN) run
+	$(LIMIT_ORFS) do-6_report do-gds
+	cp $(LIMIT)/6_1_fill.sdc $(LIMIT)/6_final.sdc
+	$(call final_timing,$(LIMIT),$(TIMING)/limit)
+	touch $@
+
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
@@ -239,12 +292,14 @@ picture-routed: eco
 # Continuous integration
 # ------------------------------------------------------------------
 
-SIGNOFF := signoff run signoff/srp.toml
+SIGNOFF       := signoff run signoff/srp.toml
+LIMIT_SIGNOFF := signoff run signoff/srp_limit.toml
 
 ci: ci-signoff ci-flow ci-early
 
-ci-signoff:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
+ci-signoff: eco-source
+	$(SIGNOFF) --only lock,design,bench -j 8 --out build/signoff/ci
+	$(LIMIT_SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-limit
 
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/signoff/ci-early
@@ -254,12 +309,13 @@ ci-early: place
 # ------------------------------------------------------------------
 
 # Every view comes from VIEW_DB and from the GDS and SPEF that the flow
-# wrote beside it. The ECO's or the flow's database is brought up to date first;
-# another one is taken as it stands. The default is the ECO's database.
-VIEW_DB       ?= $(ECO)/6_final.odb
+# wrote beside it. The database of a known stage is brought up to date
+# first; another one is taken as it stands. The default is the database
+# of the pick-limit ECO, release 1.2.
+VIEW_DB       ?= $(LIMIT)/6_final.odb
 VIEW_GDS      := $(VIEW_DB:.odb=.gds)
 VIEW_SPEF     := $(VIEW_DB:.odb=.spef)
-VIEW_STAGE    := $(if $(filter $(ECO)/6_final.odb,$(VIEW_DB)),$(STAMPS)/eco.done,$(if $(filter $(RESULTS)/6_final.odb,$(VIEW_DB)),$(STAMPS)/finish.done))
+VIEW_STAGE    := $(if $(filter $(LIMIT)/6_final.odb,$(VIEW_DB)),$(STAMPS)/limit.done,$(if $(filter $(ECO)/6_final.odb,$(VIEW_DB)),$(STAMPS)/eco.done,$(if $(filter $(RESULTS)/6_final.odb,$(VIEW_DB)),$(STAMPS)/finish.done)))
 VIEW_INPUTS   := $(VIEW_DB) $(VIEW_STAGE) flow/write_views.tcl
 VIEWS         := $(BUILD)/views
 VIEW_CORNERS  := slow typ fast
@@ -416,6 +472,10 @@ view-tables: $(VIEWS)/srp.lef $(VIEW_MODES:%=$(VIEWS)/srp_%.sdc) $(VIEW_CORNERS:
 # Sign-off
 # ------------------------------------------------------------------
 
+# The own checks of the release judge the pick-limit ECO's database, its
+# patched RTL and bench, and the parasitics that sign-off extracted
+LIMIT_OWN := OWN_RESULTS=$(LIMIT) OWN_SIGNOFF=build/signoff/srp_limit OWN_DESIGN=eco/design.json
+
 # The project's own checks, on the newest stage database and on the
 # parasitics that sign-off extracted
 own-checks:
@@ -429,10 +489,14 @@ own-rejects:
 # The own checks run whatever sign-off's verdict, and either failure
 # fails.
 signoff:
-	rm -rf $(BUILD) build/signoff/srp build/checks
-	$(MAKE) eco views
+	rm -rf $(BUILD) build/eco build/signoff/srp build/signoff/srp_limit build/checks
+	$(MAKE) limit views
 	status=0; \
-	$(SIGNOFF) -j 8 --record || status=1; \
-	$(MAKE) own-checks OWN_RESULTS=$(ECO) || status=1; \
+	$(SIGNOFF) -j 7 > build/signoff_srp.log 2>&1 & base=$$!; \
+	$(LIMIT_SIGNOFF) -j 7 --record > build/signoff_srp_limit.log 2>&1 & limit=$$!; \
+	wait $$base || status=1; \
+	wait $$limit || status=1; \
+	cat build/signoff_srp.log build/signoff_srp_limit.log; \
+	$(MAKE) own-checks $(LIMIT_OWN) || status=1; \
 	$(MAKE) read-views || status=1; \
 	exit $$status

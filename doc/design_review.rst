@@ -86,17 +86,17 @@ LR-6   low       The loop from a collision register through the add     The loop
 3 Status
 ========
 
-Every testbench run named above passes on the RTL (``signoff run --only
-design,bench``). The runs ``reset_clk`` and ``reset_ring`` include the cases
-of SR-2 and SR-3: the source carries on after ``rst_n`` alone, ``ring_rst_n``
-is pulsed zero to three ring cycles into the setup request that follows
-``rst_n``, and ``rst_n`` is released while ``ring_rst_n`` is still low.
-The floorplan check runs in CI. The full sign-off runs 8 and 9 (run
-records of the first sign-off) covered the rest. Gate-level simulation from
-random and all-ones starts passed, the BIST run on the final netlist
-included (DR-3, DR-6). Timing in ``shift`` and ``mbist`` was judged at every
-corner (DR-5, DR-6), and there setup missed at one lane endpoint and hold
-at one SRAM BIST data pin, in every mode alike. The insertion and skew
-script passed at every corner (DR-8). The power-ratio script ran on the
-routed netlist and missed the ingest-only ratio (54.9% against 45%), so
-DR-7 is still open.
+The state given here is that of run 19, the clean-checkout ``make signoff``
+of release 1.1. Its sign-off passed all 29 checks that apply, and every
+testbench run named above passed in its ``bench`` check on the RTL and in
+``gatesim`` on the synthesized and final netlists from random and all-ones
+starts, the BIST runs included (DR-3, DR-6, LR-3). Setup and hold were met
+in ``func``, ``shift`` and ``mbist`` at the slow and fast corners
+(DR-5, DR-6, LR-6), with a worst setup slack of +0.036 ns and a worst hold
+slack of +0.051 ns. The project's own checks on the final database all
+passed. The power-ratio script gave 41.0% for ingest only, 70.9% for search
+only and 12.0% for idle (DR-7), the insertion and skew script 2.410 ns and
+0.538 ns at the slow corner (DR-8), and the four-state run found no unknown
+control output after reset (LR-4). The floorplan check runs in CI (DR-9).
+No finding of section 2 is open in release 1.1.
+

@@ -14,6 +14,7 @@ OWN_SCRIPTS     := scripts/own
 OWN_CASES       := tests/cases/own
 OWN_OUT         := build/checks
 OWN_RESULTS     := build/flow/results/ihp-sg13g2/srp/base
+OWN_DESIGN      := design.json
 OWN_SIGNOFF     := build/signoff/srp
 
 OWN_OPENROAD    := openroad -no_splash -threads 4 -exit
@@ -29,7 +30,7 @@ OWN_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/veril
                      RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                      RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-own_design_list  = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+own_design_list  = $(shell python3 -c 'import json; d = json.load(open("$(OWN_DESIGN)")); print(" ".join($(1)))')
 OWN_RTL_FILES   := $(call own_design_list,d["files"])
 OWN_BENCH_FILES := $(call own_design_list,d["bench"]["files"])
 

@@ -111,3 +111,31 @@ reason = "held status snapshot, captured when the synchronized status toggle cha
 workload = "test=workload"
 from_ns  = "full_load_start_ns"
 to_ns    = "full_load_end_ns"
+
+# ------------------------------------------------------------------
+# Frozen layout and ECO goals
+# ------------------------------------------------------------------
+
+# Fill cells are taken out around the new cells and placed again, the
+# gates that the patch leaves without loads are removed, and the new
+# flops join the clock tree at its leaves
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/srp/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER*", "u_search.pick_limit_q*", "u_ring.u_bridge.setup_pick_limit*", "u_ring.u_node.held_pick_limit*", "u_ring.u_node.pending_data_q[17]*", "u_ring.u_node.pending_data_q[18]*"]
+reason = "fill is placed again around the added cells, and the eight added flops take their clocks from leaves of their own branches"
+
+# From the plan: eight flops and a few dozen gates with their repair
+# buffers, no cell of release 1.1 moved, and the nets of the patch, its
+# clock leaves and scan links rerouted
+[[goal]]
+figure = "cells_added"
+max    = 100
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 300
