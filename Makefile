@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: ci ci-signoff ci-early synth floorplan place cts grt route finish eco signoff own-checks own-rejects \
-        ci-flow check-floorplan check-floorplan-rejects picture picture-routed timing routed-timing clock-report \
+        ci-flow check-floorplan check-floorplan-rejects picture picture-routed picture-limit timing routed-timing clock-report \
         gds lef liberty netlist spef sdc FORCE
 
 # ------------------------------------------------------------------
@@ -287,6 +287,10 @@ picture: place
 
 picture-routed: eco
 	python3 flow/picture.py $(ECO)/6_final.def $(BUILD)/srp_routed.png $(LEFS)
+
+# The cells that the pick-limit ECO added are ringed in red
+picture-limit: limit
+	PICTURE_MARK_FILE=$(LIMIT)/added_cells.txt python3 flow/picture.py $(LIMIT)/6_final.def $(BUILD)/srp_limit.png $(LEFS)
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -14,11 +14,12 @@ The self-checking testbench ``srp_tb`` (``tb/srp_tb.sv``) and the reference
 model ``srp_model_pkg`` (``model/srp_model_pkg.sv``) were written from the
 interface specification, not from the RTL. The model computes f(n) with its
 table from the formula in real arithmetic, the gain, the picks with the tie
-rule, and the result words of a slice. Every word on ``out_data`` is
-compared with the model, and the port rules of the specification (in_ready
-timing, latency, word order, reset outcomes, status fields) are checked on
-every cycle. Inputs change and outputs are sampled on the falling edge of
-``clk``, so the gated clocks inside the block never race the bench.
+rule, and the result words of a slice for a given threshold and pick limit.
+Every word on ``out_data`` is compared with the model, and the port rules of
+the specification (in_ready timing, latency, word order, reset outcomes,
+status fields) are checked on every cycle. Inputs change and outputs are
+sampled on the falling edge of ``clk``, so the gated clocks inside the block
+never race the bench.
 
 1.1 Runs
 --------
@@ -32,23 +33,29 @@ plusargs                        content
                                 prints ``slice_cycles``, ``latency_cycles``, the picks of a
                                 slice and the power windows
 ``+test=bist``                  BIST while idle, a second request during BIST, a request in
-                                mid-slice, then a checked slice
+                                mid-slice, then a checked slice; the requests change
+                                ``pick_limit`` (section 1.4)
 ``+test=reset_clk +seed=1``     ``rst_n`` alone in mid-ingest (source carries on), during search
 ``+test=reset_clk +seed=3``     and output, at each ring cycle of a setup transfer, and swept
-                                through the transfer of a BIST request (section 1.3)
+                                through the transfer of a BIST request (section 1.3); the held
+                                word carries a pick limit
 ``+test=reset_ring +seed=2``    ``ring_rst_n`` alone at each ring cycle of a setup transfer, both
 ``+test=reset_ring +seed=4``    resets together, ``ring_rst_n`` during the setup request after
-                                ``rst_n``, and ``rst_n`` released under ``ring_rst_n``
+                                ``rst_n``, and ``rst_n`` released under ``ring_rst_n``; written
+                                pick limits give way to the default 0, then a new write applies
 ``+test=ring``                  ring shift, capture and update and their meeting cases, status
-                                fields, a threshold change during a search
+                                fields, a threshold change during a search, a pick limit in
+                                every update case, and a limit that lands in mid-search
 ``+test=backpressure +seed=1``  random ``in_valid`` and ``out_ready`` with long stalls, so the
-``+test=backpressure +seed=2``  store ping-pong holds ``in_ready`` low
+``+test=backpressure +seed=2``  store ping-pong holds ``in_ready`` low; pick limit 3 (seed 1)
+                                or 2 (seed 2)
 ``+test=extremes``              whole slice in one bin, valley 15 only, empty valleys, ties, a
                                 valley with class 0 only in bin 0, valley 14, thresholds 0 and
-                                0xFFFF
+                                0xFFFF, each also with a pick limit
 ``+test=four_picks``            three back-to-back slices in which every valley takes exactly
                                 four accepted picks at the default threshold; prints
-                                ``four_pick_latency_cycles``
+                                ``four_pick_latency_cycles``; then one such slice at each pick
+                                limit, and one at limit 2 with two cuts in half the valleys
 ``+test=bist_faults``           BIST on faulty macros (section 1.2), a fault-free BIST, then a
                                 checked slice
 ==============================  ================================================================
@@ -61,9 +68,10 @@ The power windows are the bench lines ``FIGURE ingest_only_start_ns``,
 picks and the rejected picks that end a valley, one for each result word),
 both as means over its first four slices.
 
-The ``four_picks`` run checks in the model that each of its slices gives 60
-accepted picks, and fails when a measured latency exceeds the bound of the
-interface specification, section 7.2.
+The ``four_picks`` run checks in the model that each of its first three
+slices gives 60 accepted picks, and fails when a measured latency exceeds the
+bound of the interface specification, section 7.2. The figure
+``four_pick_latency_cycles`` is taken over those three slices only.
 
 1.2 Macro models and faults
 ---------------------------
@@ -127,6 +135,55 @@ in its pending word, while the link is in reset. With that change both
 seeds pass every step (``signoff run --only lock,design,bench``, 16 of 16
 bench items), and without it both fail at those steps.
 
+1.4 Pick limit
+--------------
+
+The bench tracks the threshold and ``pick_limit`` of every setup word that it
+writes, and returns to the defaults (0x0400 and 0) after a ring reset. After
+``rst_n`` alone the tracked word is kept, since the ring sends its held word
+again. A slice is modelled with the setup that is current at its last beat.
+The search start is not visible at the ports, so no run changes the setup
+between the last beat of a slice and its first word, and the bench fails a
+run that does. A write made after the first word of a slice lands during its
+search, and the slice keeps the limit that it started with.
+
+Apart from the model, every word is checked against the word order of the
+interface specification, section 5.2, for the limit of its slice: valleys in
+order, pick numbers counted from 0, ``last_valley`` on a terminator or on the
+pick that reaches the limit, no word after that pick in its valley, and
+``last_slice`` only with ``last_valley`` in valley 14.
+
+A four-pick valley has class flips at four bins six apart and takes four
+accepted picks at the default threshold, so every limit binds on it. With
+two flips the regions are pure after two picks, so a third pick would be
+rejected. The checked slices of the ``bist``, ``reset_clk`` and
+``reset_ring`` runs have a four-pick valley in every third valley and random
+valleys elsewhere, and the bench fails such a slice if fewer than five of its
+valleys end on the limit. The cases are listed in the table below.
+
+=================  ==========================================================================
+run                pick-limit case
+=================  ==========================================================================
+``four_picks``     four-pick slices at limits 3, 2, 1 and a written 0 (45, 30, 15 and 60
+                   accepted picks, no terminator), then limit 2 with two flips in the even
+                   valleys, so valley 14 ends on a pick with ``last_slice``
+``extremes``       threshold 0 with limit 3 on valley 15 only (three picks of no gain in
+                   every valley), and threshold 0xFFFF with limit 1 on two split valleys
+``ring``           a limit in the capture-with-shift, update-with-shift and
+                   update-with-capture writes, two updates in flight (0xFFFE at limit 2,
+                   then 0x7FFF at limit 1, which ends a split valley on its only pick), and
+                   limit 1 written 166 cycles after the first word of a slice at limit 3,
+                   which keeps 3 while the next slice takes 1
+``bist``           an idle BIST request that changes the limit, a request in mid-slice that
+                   changes it again (the open slice and the slice after BIST use the new
+                   limit), and a limit written after BIST
+``reset_clk``      the held limit after ``rst_n`` in mid-ingest, and after the sweep of
+                   section 1.3, whose BIST requests each change the limit
+``reset_ring``     limit 3 before the ring resets, then the default 0 on every later slice,
+                   a written limit replaced by the default, and a new write that applies
+``backpressure``   limit 3 at threshold 0 (seed 1) and limit 2 (seed 2) under the stalls
+=================  ==========================================================================
+
 2 Results
 =========
 
@@ -137,7 +194,8 @@ The figures below were measured with the commands
     signoff run signoff/srp.toml --only design,bench,mutants -j 2
     signoff run signoff/srp.toml --only coverage,gatesim,macros -j 2
 
-on the RTL of the freeze (commit 84bb287), with the bench of this section.
+on the RTL of the freeze (commit 84bb287), with the bench of release 1.1,
+which had no pick-limit cases.
 The CI run of commit ae9facb (changed lane and ring node) gave the same
 mutant and coverage figures, and the ``gatesim`` figures of the final runs
 are given in the run records. The ``gatesim`` check ran all 12
@@ -191,6 +249,64 @@ the steps between picks. With 29 cycles a valley, the slowest workload slice
 leaves 1,723 cycles for its 28 scored picks, about 61.5 a pick, because most
 of them are first picks of 31 candidates. The four-pick latency stays 318
 cycles inside the bound of 4,740.
+
+2.2 Pick-limit change
+---------------------
+
+The change was checked on the release 1.1 sources with the RTL, model and
+bench patches of the change applied, with the commands
+
+::
+
+    signoff run signoff/srp_limit.toml --only design,bench -j 4
+    signoff run signoff/srp_limit.toml --only mutants,coverage -j 4
+
+The figures are given in the table below. The run time is the sum of the
+simulation wall times in the run logs.
+
+==================================  ===============  ================
+figure                              measured         limit
+==================================  ===============  ================
+bench runs passing                  12 of 12         every run
+bench run time, all runs            7.3 s            at most 40 s
+``slice_cycles``                    4,576            at most 4,576
+``latency_cycles``                  2,638            at most 4,740
+``four_pick_latency_cycles``        4,422            at most 4,740
+mutants caught, all modules         30 of 30         at least 26
+mutants caught, control logic       16 of 20         at least 14
+line coverage                       99.7%            at least 90%
+branch coverage                     98.6%            at least 90%
+==================================  ===============  ================
+
+The surviving mutants are 91, 100, 103 and 108 of section 3. The limited
+slices of the ``four_picks`` run take 3,612, 2,757 and 1,887 cycles at limits
+3, 2 and 1, and 4,422 at a written 0. The release 1.1 bench fails 10 of its
+12 runs on the changed RTL, because it fills bits 31:17 of every setup word
+with random data, so the engine reads a random ``pick_limit`` from them.
+
+The new checks were seen to fail on altered copies of the search controller,
+which are listed in the table below. Only the first alteration was run
+through sign-off. The others were run in a Verilator build of the same
+sources at ``-O0``. Every alteration was removed afterwards.
+
+=================================  ========================  ==============================================
+alteration                         runs that fail            first error
+=================================  ========================  ==============================================
+limit taken at the search start    10 of 12, all but         ``bist`` slice 0 word 1 at limit 2, pick 1
+of the slice before                ``workload`` and          of valley 0 without ``last_valley``
+                                   ``bist_faults``
+limit ignored (four picks)         the same 10               ``four_picks`` slice 3 word 2 at limit 3,
+                                                             pick 2 without ``last_valley``
+live limit instead of the copy     ``ring``, ``extremes``,   ``ring`` slice 0 word 3, after limit 3 landed
+                                   both ``reset_ring``       in the search of slice 0 at limit 2
+limiting pick without              11 of 12, all but         ``four_picks`` slice 0 word 3, pick 3 of
+``last_valley``                    ``bist_faults``           valley 0 without ``last_valley``
+=================================  ========================  ==============================================
+
+The checks of the bench on its own cases (valleys that end on the limit,
+picks of the limited slices, the landing in mid-search, and no setup change
+before an unknown search start) were each seen to fail once on a bench copy
+with smaller or fewer cuts or with a write moved late.
 
 3 Known misses
 ==============

@@ -532,11 +532,14 @@ check_placement
 global_connect
 
 set added_count 0
+set added_file [open $::env(RESULTS_DIR)/added_cells.txt w]
 foreach inst [$block getInsts] {
   if {![dict exists $masters_before [$inst getName]] && ![string match FILLER* [$inst getName]]} {
+    puts $added_file [$inst getName]
     incr added_count
   }
 }
+close $added_file
 puts "Patch summary: [llength $registers] registers, [llength [dict get $patch cells]] gates, [llength $removed] dead gates removed, $added_count cells added in all, $changed nets rerouted"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

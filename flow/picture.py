@@ -32,6 +32,47 @@ while not layer.at_end():
     properties.visible = names.get(properties.layer_index()) in shown
     layer.next()
 
+# Cells named by PICTURE_MARK (patterns, comma separated) or listed in
+# PICTURE_MARK_FILE get a red ring
+# of 40 um, since a single cell is below a pixel at this scale
+marks = [pattern for pattern in os.environ.get("PICTURE_MARK", "").split(",") if pattern]
+if os.environ.get("PICTURE_MARK_FILE"):
+    marks += [line.strip().replace("\\", "") for line in open(os.environ["PICTURE_MARK_FILE"]) if line.strip()]
+if marks:
+    import fnmatch
+    import re
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    ring = layout.layer(db.LayerInfo(1000, 0, "MARK"))
+    top = layout.top_cell()
+    half = int(20 * layout.dbu ** -1)
+    width_ring = int(3 * layout.dbu ** -1)
+    count = 0
+    for name, x, y in re.findall(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
+        name = name.replace("\\", "")
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in marks):
+            cx = int(int(x) / units / layout.dbu)
+            cy = int(int(y) / units / layout.dbu)
+            outer = db.Region(db.Box(cx - half, cy - half, cx + half, cy + half))
+            inner = db.Region(db.Box(cx - half + width_ring, cy - half + width_ring,
+                                     cx + half - width_ring, cy + half - width_ring))
+            top.shapes(ring).insert(outer - inner)
+            count += 1
+    print(f"marked {count} cells")
+    view.add_missing_layers()
+    shown.add("MARK")
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        if properties.layer_index() == ring:
+            properties.visible = True
+            properties.fill_color = 0xff0000
+            properties.frame_color = 0xff0000
+            properties.dither_pattern = 0
+            view.set_layer_properties(layer, properties)
+        layer.next()
+
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
