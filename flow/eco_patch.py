@@ -753,8 +753,24 @@ def main():
         print('FAIL %d endpoints disagree after the patch' % failures)
         sys.exit(1)
 
+    # Routed nets of the same values as a referenced one, buffered
+    # copies of it mostly, so that each new pin can take the nearest
+    by_values = defaultdict(list)
+    for net, value in old.values.items():
+        if net in routed.driver and routed.driver[net][0] != 'assign' and value not in (0, MASK) \
+                and net not in tainted:
+            by_values[value].append(net)
+    referenced = set()
+    for cell in new_cells + registers:
+        referenced.update(net for net in cell['pins'].values() if net in old.values)
+    equivalents = {}
+    for net in sorted(referenced):
+        others = [other for other in by_values.get(old.value(net), []) if other != net]
+        if others and net not in rectified:
+            equivalents[net] = sorted(others)
+
     json.dump({'registers': registers, 'cells': new_cells, 'nets': new_nets, 'redrive': redrive,
-               'rewire': rewire}, open(arguments.out, 'w'), indent=1)
+               'rewire': rewire, 'equivalents': equivalents}, open(arguments.out, 'w'), indent=1)
     print('PASS every register input, output port and macro input agrees')
 
 

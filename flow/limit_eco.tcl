@@ -167,7 +167,6 @@ foreach register [dict get $patch registers] {
   dict for {pin reference} [dict get $register pins] {
     connect_pin $inst $pin $reference
   }
-  [$inst findITerm SCE] connect $scan_enable
   lappend added $inst
   lappend registers [list $inst [dict get $register clock_siblings]]
 }
@@ -313,6 +312,62 @@ foreach inst $added {
 }
 
 # ------------------------------------------------------------------
+# Nearest copies of buffered nets
+# ------------------------------------------------------------------
+
+# A net that the routed netlist buffers has copies of the same function,
+# such as the leaves of the reset tree. Each new pin takes the copy whose
+# driver lies nearest.
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
+set equivalents [dict get $patch equivalents]
+set moved_pins 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set plain [string map {\\[ [ \\] ]} [$net getName]]
+    if {![dict exists $equivalents $plain]} {
+      continue
+    }
+    set best ""
+    foreach candidate [concat [list $plain] [dict get $equivalents $plain]] {
+      set candidate_net [find_net $candidate]
+      set place [driver_place $candidate_net]
+      if {$place eq ""} {
+        continue
+      }
+      lassign $place driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate_net
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_pins
+    }
+  }
+}
+puts "Pins moved to a nearer copy of their net: $moved_pins"
+
+# ------------------------------------------------------------------
 # Clocks of the new registers
 # ------------------------------------------------------------------
 
@@ -423,6 +478,7 @@ foreach item $registers {
   set next_scd [$next findITerm SCD]
   set link     [$next_scd getNet]
   [$inst findITerm SCD] connect $link
+  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
   $next_scd disconnect
   $next_scd connect [[$inst findITerm Q] getNet]
 
