@@ -301,9 +301,17 @@ LIMIT_SIGNOFF := signoff run signoff/srp_limit.toml
 
 ci: ci-signoff ci-flow ci-early
 
+# Both configurations run side by side, each printing its own log
 ci-signoff: eco-source
-	$(SIGNOFF) --only lock,design,bench -j 8 --out build/signoff/ci
-	$(LIMIT_SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-limit
+	@mkdir -p build/signoff
+	status=0; \
+	$(SIGNOFF) --only lock,design,bench -j 6 --out build/signoff/ci > build/signoff/ci.log 2>&1 & base=$$!; \
+	$(LIMIT_SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-limit \
+	  > build/signoff/ci-limit.log 2>&1 & limit=$$!; \
+	wait $$base || status=1; \
+	wait $$limit || status=1; \
+	cat build/signoff/ci.log build/signoff/ci-limit.log; \
+	exit $$status
 
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/signoff/ci-early

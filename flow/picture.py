@@ -36,9 +36,10 @@ while not layer.at_end():
 # PICTURE_MARK_FILE get a red ring
 # of 40 um, since a single cell is below a pixel at this scale
 marks = [pattern for pattern in os.environ.get("PICTURE_MARK", "").split(",") if pattern]
+listed = set()
 if os.environ.get("PICTURE_MARK_FILE"):
-    marks += [line.strip().replace("\\", "") for line in open(os.environ["PICTURE_MARK_FILE"]) if line.strip()]
-if marks:
+    listed = {line.strip().replace("\\", "") for line in open(os.environ["PICTURE_MARK_FILE"]) if line.strip()}
+if marks or listed:
     import fnmatch
     import re
     text = open(def_file).read()
@@ -51,7 +52,7 @@ if marks:
     count = 0
     for name, x, y in re.findall(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
         name = name.replace("\\", "")
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in marks):
+        if name in listed or any(fnmatch.fnmatchcase(name, pattern) for pattern in marks):
             cx = int(int(x) / units / layout.dbu)
             cy = int(int(y) / units / layout.dbu)
             outer = db.Region(db.Box(cx - half, cy - half, cx + half, cy + half))
