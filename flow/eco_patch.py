@@ -689,7 +689,8 @@ def main():
         siblings = sorted(other for other in routed.cells
                           if routed.cells[other][0] in liberty and routed.sequential(other)
                           and register_key(other) in sibling_keys)
-        registers.append({'name': register_key(name), 'master': master, 'pins': pins, 'clock_siblings': siblings})
+        registers.append({'name': register_key(name), 'instance': name, 'master': master, 'pins': pins,
+                          'clock_siblings': siblings})
 
     # ------------------------------------------------------------------
     # Check of the patched routed netlist

@@ -154,7 +154,8 @@ foreach cell [dict get $patch cells] {
   lappend added $inst
 }
 
-# New registers are the scan twins of the patched netlist's flops
+# New registers are the scan twins of the patched netlist's flops, and
+# keep its instance names, which differ from their output nets' names
 set scan_enable [[$block findBTerm scan_en] getNet]
 set registers {}
 foreach register [dict get $patch registers] {
@@ -163,7 +164,7 @@ foreach register [dict get $patch registers] {
   if {$master eq "NULL"} {
     error "no scan twin $master_name"
   }
-  set inst [odb::dbInst_create $block $master [db_name [dict get $register name]]]
+  set inst [odb::dbInst_create $block $master [db_name [dict get $register instance]]]
   dict for {pin reference} [dict get $register pins] {
     connect_pin $inst $pin $reference
   }
