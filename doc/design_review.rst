@@ -17,7 +17,11 @@ SR-6. Each fault was fixed in the specification before the RTL was written.
 The lane was changed after the RTL freeze, to lower the ingest-only power
 and to remove the loop of its update, and the changed specification was
 read once more, which added LR-1 to LR-6. They were fixed in the
-specification before the new lane's RTL was merged.
+specification before the new lane's RTL was merged. The pick limit was added
+after release 1.1 as a functional ECO. Its changed specification, RTL patch
+and ECO plan were read by a reader who had no part in them, who ran the
+cases in simulation where that was possible, and that reading added PL-1 to
+PL-5.
 The tests named below are runs of the testbench (``+test=NAME``) or steps of
 the flow, and section 3 states which of them have run.
 
@@ -81,6 +85,28 @@ LR-5   low       The latency from a merge read to its sum was not       The spec
 LR-6   low       The loop from a collision register through the add     The loop is named, and the collision register takes its  sign-off timing
                  back to it was denied, and a hold buffer on A_DIN      input ahead of any hold buffer on A_DIN.
                  could land inside it.
+PL-1   medium    Release 1.1 called bits 31:17 of the setup word        Bits 31:19 are reserved and written as zero, and the     every run of the changed bench,
+                 ignored, and its bench filled them with random data,   interface specification says that a sequencer written    which sets bits 18:17 in each
+                 which fails 10 of its 12 runs on the changed RTL:      for release 1.1 must be checked for bits 18:17.          setup word
+                 random bits set a pick limit. A sequencer that writes
+                 back a captured status word would do the same.
+PL-2   medium    No run let a setup transfer land near a search start,  No RTL change. The bench sweeps a setup write across     ``ring`` (setup swept across
+                 so a search that copied the limit one cycle after the  the search start and accepts only the old or the new     the search start)
+                 threshold passed every run. Swept across the start,    pair for each slice.
+                 it ran a slice with the old threshold and the new
+                 limit.
+PL-3   low       ``rst_n`` at the edge of an update, or an unresolved   Section 4.2.1 names the pick limit beside the            none, since a tear needs an
+                 setup strobe, can tear the held word, and the limit    threshold. The odds are those of one event, so the MTBF  asynchronous reset inside an
+                 can then pair with the other word's threshold.         figures stand.                                           edge
+                 Section 4.2.1 of the specification named the
+                 threshold only.
+PL-4   low       Section 11.1 of the specification said that every      The table text says that the node's bits have none,      ``reset_ring``, four-state run
+                 added register resets to 0, but the ring node's limit  like the held bus, and the default comes through the     on the changed RTL
+                 and pending bits have no reset.                        valid bit.
+PL-5   low       Section 11.3 of the specification said that no cell    Section 11.3 says so, and the frozen table of the ECO's  ``frozen`` in the ECO's
+                 of release 1.1 is removed, but the ECO removes the     configuration lists the removed gates by name.           sign-off
+                 gates of the old pick-end compare, which the frozen
+                 table did not list.
 =====  ========  =====================================================  =======================================================  ===============================
 
 3 Status

@@ -185,7 +185,8 @@ pass.
 The setup word holds the acceptance threshold in bits 15:0 (default
 0x0400), ``bist_run`` in bit 16 and ``pick_limit`` in bits 18:17 (default 0,
 four picks a valley; 1 to 3 limit each valley to that many accepted picks).
-Release 1.1 has no ``pick_limit`` and ignores bits 18:17. A written word reaches the ``clk``
+Release 1.1 has no ``pick_limit`` and ignores bits 18:17. Bits 31:19 are
+reserved and must be written as zero. A written word reaches the ``clk``
 domain within 8 cycles of ``ring_clk``, and a change in the ``clk`` domain
 appears in the status word within 12 cycles of ``ring_clk``. The fields of
 both words are given in the interface specification, sections 6.2 and 6.3.

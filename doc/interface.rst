@@ -247,7 +247,7 @@ bits     field         default  meaning
 15:0     threshold     0x0400   acceptance threshold of a pick, units of 2^-4 bit (64 bits)
 16       bist_run      0        1 starts memory BIST (section 8)
 18:17    pick_limit    0        accepted picks a valley may take: 0 gives 4, 1 to 3 give 1 to 3
-31:19    .             .        ignored
+31:19    .             0        reserved, written as zero
 =======  ============  =======  ===========================================================
 
 The setup register also holds a valid bit, which ``ring_update`` sets and
@@ -259,8 +259,10 @@ the last value written always lands. A transfer lands in the ``clk`` domain
 within 8 cycles of ``ring_clk`` when no other is in flight.
 
 ``pick_limit`` lets the read-retry sequencer ask for fewer soft-read
-strobes per valley than four. A word that leaves bits 18:17 at zero, as
-every setup word written for release 1.1 does, keeps four picks a valley.
+strobes per valley than four. A word that leaves bits 18:17 at zero keeps
+four picks a valley, as in release 1.1. Release 1.1 ignored bits 31:17, so
+a sequencer written for it must be checked to write them as zero, since a
+word with random or copied upper bits now sets a pick limit.
 ``pick_limit`` is captured in the ``clk`` domain with the threshold, by the
 same synchronized request toggle, and a transfer with the valid bit clear
 gives it the default 0.

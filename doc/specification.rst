@@ -303,7 +303,8 @@ five places.
   (launch and request flops, acknowledge and landed synchronizers,
   ``ready_q``). When ``rst_n`` asserts at the ``ring_clk`` edge of an update
   made during a transfer, or of the load of a pending word, each bit of the
-  setup register can take the old or the new word.
+  setup register can take the old or the new word, so a new threshold can
+  pair with an old pick limit.
 - The ring register is not reset by ``rst_n`` but loads ``status_q``, which
   is. A ``ring_capture`` at the edge where ``rst_n`` asserts can load a mix
   of the last status word and zero.
@@ -317,7 +318,7 @@ closes, the setup registers can take a word that mixes the active setup and
 the held one. The ring reset that caused it is always followed by a new
 transfer, which lands within 8 ``ring_clk`` cycles of the release with the
 defaults or a newer update. Only a search that starts in between runs on
-the mixed threshold. A late status strobe mixes two
+the mixed threshold and pick limit. A late status strobe mixes two
 snapshots in one status word until the next snapshot. A mixed ring register
 gives one wrong status read. A torn setup register in the ring node does not
 recover by itself. It is sent after ``rst_n`` as a valid word and stays
@@ -666,8 +667,10 @@ differs from the routed netlist is copied into the routed database.
 ----------------
 
 The added registers are listed in the table below. Each is a scan flop of
-the kind the base flow uses, and all reset to, or are written with, the
-default 0.
+the kind the base flow uses. The ring node's bits have no reset, like the
+rest of the held bus, and the engine gets the default 0 through the valid
+bit, which the bridge turns into limit 0. The bridge's and the search's
+bits reset to 0.
 
 ==================================  =========  ==============  ==============================
 register                            bits       clock           loaded
@@ -702,8 +705,10 @@ list names them with it.
 -----------
 
 New cells are placed in free sites beside their loads, and every existing
-cell is locked, so that no cell of release 1.1 moves or is removed. Fill
-cells are taken out around the new cells and placed again. Only nets whose
+cell is locked, so that no cell of release 1.1 moves. The gates of the old
+pick-end compare that the patch leaves without loads are removed, and the
+ECO's sign-off configuration lists them by name. Fill cells are taken out
+around the new cells and placed again. Only nets whose
 pins changed are rerouted, by incremental global and detailed routing.
 Antenna repair, fill and the timing repair on sign-off's parasitics follow,
 as in the post-route stage of release 1.1. The ECO has its own sign-off
