@@ -474,10 +474,11 @@ view-rejects: $(VIEWS)/srp.lef $(VIEWS)/srp_slow.lib $(READ_DIR)/sta_func_slow.l
 
 # From the views, sign-off's solve and benches and the own checks of
 # one run; VIEW_RUN names that run in every table
-VIEW_RUN ?= 9
+VIEW_RUN     ?= 9
+VIEW_SIGNOFF ?= build/signoff/srp_limit
 
 view-tables: $(VIEWS)/srp.lef $(VIEW_MODES:%=$(VIEWS)/srp_%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/srp_%.lib) flow/view_tables.py
-	python3 flow/view_tables.py --run $(VIEW_RUN) --views $(VIEWS) --signoff build/signoff/srp \
+	python3 flow/view_tables.py --run $(VIEW_RUN) --views $(VIEWS) --signoff $(VIEW_SIGNOFF) \
 	  --checks build/checks --out doc/tables
 
 # ------------------------------------------------------------------

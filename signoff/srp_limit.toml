@@ -116,14 +116,14 @@ to_ns    = "full_load_end_ns"
 # Frozen layout and ECO goals
 # ------------------------------------------------------------------
 
-# Fill cells are taken out around the new cells and placed again, the
-# gates that the patch leaves without loads are removed, and the new
-# flops join the clock tree at its leaves
+# The three gates of the old pick-end compare are left without loads by
+# the patch and removed, and the eight new flops join the clock tree at
+# leaves of their own branches
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/srp/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "u_search.pick_limit_q*", "u_ring.u_bridge.setup_pick_limit*", "u_ring.u_node.held_pick_limit*", "u_ring.u_node.pending_data_q[17]*", "u_ring.u_node.pending_data_q[18]*"]
-reason = "fill is placed again around the added cells, and the eight added flops take their clocks from leaves of their own branches"
+except = ["_40363_", "_58627_", "_58628_", "u_search.pick_limit_q*", "u_ring.u_bridge.setup_pick_limit*", "u_ring.u_node.held_pick_limit*", "u_ring.u_node.pending_data_q[17]*", "u_ring.u_node.pending_data_q[18]*"]
+reason = "the old pick-end compare (_40363_, _58627_, _58628_) has no loads after the patch and is removed; the eight added flops take their clocks from leaves of their own branches"
 
 # From the plan: eight flops and a few dozen gates with their repair
 # buffers, no cell of release 1.1 moved, and the nets of the patch, its
