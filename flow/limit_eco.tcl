@@ -316,6 +316,19 @@ foreach inst $added {
 # Nearest copies of buffered nets
 # ------------------------------------------------------------------
 
+# The kit's Liberty allows eight loads on every output
+set fanout_limit 8
+
+proc sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # A net that the routed netlist buffers has copies of the same function,
 # such as the leaves of the reset tree. Each new pin takes the copy whose
 # driver lies nearest.
@@ -354,8 +367,10 @@ foreach inst $added {
       }
       lassign $place driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      set full [expr {[sinks $candidate_net] - ($candidate_net eq $net) >= $::fanout_limit}]
+      if {$best eq "" || $full < $best_full || ($full == $best_full && $distance < $best_distance)} {
         set best $candidate_net
+        set best_full $full
         set best_distance $distance
       }
     }
@@ -375,15 +390,6 @@ puts "Pins moved to a nearer copy of their net: $moved_pins"
 # Each new register takes the leaf net of the nearest register that
 # shares its clock in the patched netlist, among leaf nets below the
 # kit's fanout limit of eight
-proc sinks {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
 
 foreach item $registers {
   lassign $item inst siblings
@@ -399,7 +405,7 @@ foreach item $registers {
       set best_any $net
       set best_any_distance $distance
     }
-    if {[sinks $net] < 8 && ($best eq "" || $distance < $best_distance)} {
+    if {[sinks $net] < $fanout_limit && ($best eq "" || $distance < $best_distance)} {
       set best $net
       set best_distance $distance
     }
@@ -436,6 +442,30 @@ proc chain_clock {name} {
     }
   }
   return ""
+}
+
+# The scan enable reaches the flops through a buffer tree, whose leaves
+# stay within the fanout limit
+proc scan_enable_near {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other [$::block getInsts] {
+    set pin [$other findITerm SCE]
+    if {$pin eq "NULL" || $other eq $inst || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    if {[sinks $net] >= $::fanout_limit} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 foreach item $registers {
@@ -479,7 +509,7 @@ foreach item $registers {
   set next_scd [$next findITerm SCD]
   set link     [$next_scd getNet]
   [$inst findITerm SCD] connect $link
-  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
+  [$inst findITerm SCE] connect [scan_enable_near $inst]
   $next_scd disconnect
   $next_scd connect [[$inst findITerm Q] getNet]
 
@@ -508,6 +538,71 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $chain_out
+
+# ------------------------------------------------------------------
+# Fanout
+# ------------------------------------------------------------------
+
+# A net that the new pins take over the fanout limit gives them a
+# buffer of their own at their centre. repair_design would rebuffer the
+# whole net and resize cells of release 1.1, which then move.
+set buffer_master [$db findMaster sg13g2_buf_2]
+set fanout_buffers 0
+set new_pins [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend new_pins [$net getName] $iterm
+  }
+}
+dict for {name pins} $new_pins {
+  set net [$block findNet $name]
+  if {[sinks $net] <= $fanout_limit} {
+    continue
+  }
+  incr fanout_buffers
+  set buffer [odb::dbInst_create $block $buffer_master eco_limit_fanout_$fanout_buffers]
+  set branch [odb::dbNet_create $block eco_limit_fanout_net_$fanout_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer_x [expr {$sum_x / [llength $pins]}]
+  set buffer_y [expr {$sum_y / [llength $pins]}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+
+  # the nearest old loads follow while the net, buffer included, is over
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $buffer} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend others [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $iterm]
+    }
+  }
+  foreach item [lsort -integer -index 0 $others] {
+    if {[sinks $net] <= $fanout_limit} {
+      break
+    }
+    set iterm [lindex $item 1]
+    $iterm disconnect
+    $iterm connect $branch
+    lappend pins $iterm
+  }
+  puts "Fanout: $name keeps [sinks $net] loads, [llength $pins] behind [$buffer getName]"
+}
+puts "Fanout buffers: $fanout_buffers"
 
 # ------------------------------------------------------------------
 # Legalization and timing
@@ -544,6 +639,7 @@ report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_limi
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 legalize
+report_check_types -max_fanout -max_slew -max_capacitance -violators -digits 3
 
 puts "After the repair"
 report_worst_slack -max -digits 3
