@@ -177,7 +177,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 LIMIT       := $(BUILD)/results/ihp-sg13g2/srp/limit
 LIMIT_RTL   := $(addprefix $(ROOT)/$(ECO_SRC)/,$(RTL_FILES))
 LIMIT_ORFS  := $(ORFS) FLOW_VARIANT=limit VERILOG_FILES="$(LIMIT_RTL)"
-limit_synth_inputs = $(ECO_PATCHES) $(synth_inputs)
+limit_synth_inputs = eco/rtl.patch $(synth_inputs)
 
 $(STAMPS)/limit_synth.hash: $(STAMPS)/synth.hash
 
