@@ -185,7 +185,7 @@ $(STAMPS)/limit_synth.hash: $(STAMPS)/synth.hash
 
 limit-synth: $(STAMPS)/limit_synth.done
 
-$(STAMPS)/limit_synth.done: $(STAMPS)/limit_synth.hash $(ECO_SRC)/applied
+$(STAMPS)/limit_synth.done: $(STAMPS)/limit_synth.hash | $(ECO_SRC)/applied
 	$(LIMIT_ORFS) clean_synth
 	$(LIMIT_ORFS) synth
 	touch $@
