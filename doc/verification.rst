@@ -45,7 +45,8 @@ plusargs                        content
                                 pick limits give way to the default 0, then a new write applies
 ``+test=ring``                  ring shift, capture and update and their meeting cases, status
                                 fields, a threshold change during a search, a pick limit in
-                                every update case, and a limit that lands in mid-search
+                                every update case, a limit that lands in mid-search, and a
+                                sweep of setup writes across the search start (section 1.4)
 ``+test=backpressure +seed=1``  random ``in_valid`` and ``out_ready`` with long stalls, so the
 ``+test=backpressure +seed=2``  store ping-pong holds ``in_ready`` low; pick limit 3 (seed 1)
                                 or 2 (seed 2)
@@ -142,10 +143,18 @@ The bench tracks the threshold and ``pick_limit`` of every setup word that it
 writes, and returns to the defaults (0x0400 and 0) after a ring reset. After
 ``rst_n`` alone the tracked word is kept, since the ring sends its held word
 again. A slice is modelled with the setup that is current at its last beat.
-The search start is not visible at the ports, so no run changes the setup
-between the last beat of a slice and its first word, and the bench fails a
-run that does. A write made after the first word of a slice lands during its
-search, and the slice keeps the limit that it started with.
+The search start is not visible at the ports, so apart from the sweep below
+no run changes the setup between the last beat of a slice and its first word,
+and the bench fails a run that does. A write made after the first word of a
+slice lands during its search, and the slice keeps the limit that it started
+with.
+
+The ``ring`` run ends with a sweep of 18 slices, each met by one write of a
+new threshold and limit whose transfer lands from 9 cycles before to 8 cycles
+after the search start, one cycle apart. Each of these slices must match the
+model for the old or the new pair on data where both mixed pairs give other
+words, and along the sweep the slices must change from the old pair to the
+new one exactly once.
 
 Apart from the model, every word is checked against the word order of the
 interface specification, section 5.2, for the limit of its slice: valleys in
@@ -173,7 +182,9 @@ run                pick-limit case
                    update-with-capture writes, two updates in flight (0xFFFE at limit 2,
                    then 0x7FFF at limit 1, which ends a split valley on its only pick), and
                    limit 1 written 166 cycles after the first word of a slice at limit 3,
-                   which keeps 3 while the next slice takes 1
+                   which keeps 3 while the next slice takes 1, then the sweep across the
+                   search start, with three pairs written in turn so that no slice can
+                   fall back to the pair before the old one
 ``bist``           an idle BIST request that changes the limit, a request in mid-slice that
                    changes it again (the open slice and the slice after BIST use the new
                    limit), and a limit written after BIST
@@ -268,7 +279,7 @@ simulation wall times in the run logs.
 figure                              measured         limit
 ==================================  ===============  ================
 bench runs passing                  12 of 12         every run
-bench run time, all runs            7.3 s            at most 40 s
+bench run time, all runs            9.9 s            at most 40 s
 ``slice_cycles``                    4,576            at most 4,576
 ``latency_cycles``                  2,638            at most 4,740
 ``four_pick_latency_cycles``        4,422            at most 4,740
@@ -301,12 +312,20 @@ live limit instead of the copy     ``ring``, ``extremes``,   ``ring`` slice 0 wo
                                    both ``reset_ring``       in the search of slice 0 at limit 2
 limiting pick without              11 of 12, all but         ``four_picks`` slice 0 word 3, pick 3 of
 ``last_valley``                    ``bist_faults``           valley 0 without ``last_valley``
+limit copied a cycle after the     ``ring`` only             ``ring`` slice 14 word 11, a terminator where
+threshold                                                    0x0400 at limit 1 gives a pick. The write
+                                                             landed on the start edge, so the search ran
+                                                             the old 0x0700 with the new limit 1
 =================================  ========================  ==============================================
 
 The checks of the bench on its own cases (valleys that end on the limit,
 picks of the limited slices, the landing in mid-search, and no setup change
 before an unknown search start) were each seen to fail once on a bench copy
-with smaller or fewer cuts or with a write moved late.
+with smaller or fewer cuts or with a write moved late. The checks of the
+sweep on itself failed on bench copies with the steps out of order, with
+every landing before the search start, and with one threshold in all three
+pairs. The landing cycles of the sweep were read from the search start and the
+capture strobe in a separate build with a probe.
 
 3 Known misses
 ==============
@@ -360,3 +379,11 @@ The following weaknesses are known and not covered by any run:
 - The bench accepts ``in_ready`` rising up to four cycles after the 480
   merge cycles that follow a held store being freed, because the moment
   that the search releases the store is not visible at the ports.
+- The setup sweep of the ``ring`` run steps the landing of a transfer by
+  one ``clk`` cycle against the search start through the ratio of the two
+  clock periods (40 ns and 8.333 ns) and the 480 merge cycles. If either
+  changes, the sweep fails its check that both sides of the start are
+  reached, but it does not move itself back onto the start.
+- A torn held word that pairs a new threshold with an old pick limit
+  (design review, PL-3) needs an asynchronous reset inside a clock edge
+  and is not simulated.

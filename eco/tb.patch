@@ -1,6 +1,6 @@
 --- a/tb/srp_tb.sv
 +++ b/tb/srp_tb.sv
-@@ -149,6 +149,10 @@
+@@ -149,6 +149,16 @@
          bit          stalled;
          bit          previous_done;
          int unsigned threshold;
@@ -8,10 +8,16 @@
 +        int          valley;
 +        int          taken;
 +        bit          order_failed;
++        bit          swept;
++        bit          either;
++        bit          took_other;
++        word_queue_t other_words;
++        int unsigned other_threshold;
++        int          other_pick_limit;
      endclass
  
      typedef enum int {
-@@ -187,9 +191,11 @@
+@@ -187,9 +197,15 @@
  
      int            picks_accepted   [int];
      int            picks_scored     [int];
@@ -20,16 +26,28 @@
  
      int unsigned   model_threshold  = DEFAULT_THRESHOLD;
 +    int            model_pick_limit = 0;
++    bit            sweep_armed      = 1'b0;
++    int unsigned   sweep_threshold  = 0;
++    int            sweep_pick_limit = 0;
++    bit            setup_side       [int];
      int            max_latency      = 0;
      int            gain_field_max   = 0;
  
-@@ -241,15 +247,20 @@
+@@ -241,15 +257,28 @@
          check.stalled       = 1'b0;
          check.previous_done = (expected.size() == 0);
          check.threshold     = model_threshold;
 -        slice_words(open_records, model_threshold, check.words);
 +        check.pick_limit    = model_pick_limit;
 +        slice_words(open_records, model_threshold, model_pick_limit, check.words);
++        check.swept = sweep_armed;
++        check.either = sweep_armed;
++        if (sweep_armed) begin
++            check.other_threshold  = sweep_threshold;
++            check.other_pick_limit = sweep_pick_limit;
++            slice_words(open_records, sweep_threshold, sweep_pick_limit, check.other_words);
++            sweep_armed = 1'b0;
++        end
          expected.push_back(check);
  
          // every word is an accepted pick or the terminator of a rejected one
@@ -47,7 +65,7 @@
              end
          end
  
-@@ -324,8 +335,51 @@
+@@ -324,8 +353,81 @@
          end else begin
              section = "4.4";
          end
@@ -98,18 +116,62 @@
 +        end else begin
 +            check.taken++;
 +        end
++    endfunction
++
++    // A slice whose search start meets a setup write may take the old or the
++    // new pair, and keeps the one that still fits at the first word that
++    // tells them apart.
++    function automatic bit follow_setup(input slice_check check, input logic [31:0] word);
++        bit first_fits;
++        bit other_fits;
++
++        first_fits = (check.sent < check.words.size()) && (word === check.words[check.sent]);
++        other_fits = (check.sent < check.other_words.size()) && (word === check.other_words[check.sent]);
++        if (first_fits && other_fits) begin
++            return 1'b1;
++        end
++
++        check.either = 1'b0;
++        if (other_fits) begin
++            check.words      = check.other_words;
++            check.threshold  = check.other_threshold;
++            check.pick_limit = check.other_pick_limit;
++            check.took_other = 1'b1;
++            return 1'b1;
++        end
++        if (!first_fits) begin
++            fail("4.4", $sformatf("slice %0d word %0d fits neither threshold 0x%04h with pick_limit %0d nor threshold 0x%04h with pick_limit %0d: got %s",
++                                  check.serial, check.sent, check.threshold, check.pick_limit, check.other_threshold,
++                                  check.other_pick_limit, word_text(word)));
++            return 1'b0;
++        end
++        return 1'b1;
      endfunction
  
      function automatic void accept_word(input logic [31:0] word);
-@@ -347,6 +401,7 @@
+@@ -346,7 +448,10 @@
+         if (check.sent == 0) begin
              first_word_cycle[check.serial] = cycle;
          end
-         compare_word(check, word);
+-        compare_word(check, word);
++        if (!check.either || follow_setup(check, word)) begin
++            compare_word(check, word);
++        end
 +        check_order(check, word);
          if (check.words[check.sent][31:16] > gain_field_max) begin
              gain_field_max = check.words[check.sent][31:16];
          end
-@@ -618,6 +673,7 @@
+@@ -364,6 +469,9 @@
+         slices_done++;
+         slices_passed++;
+         void'(expected.pop_front());
++        if (check.swept) begin
++            setup_side[check.serial] = check.took_other;
++        end
+ 
+         if (!check.stalled && check.previous_done) begin
+             latency = int'(cycle - check.last_beat);
+@@ -618,6 +726,7 @@
      valley_kind_t plan_kind  [VALLEYS];
      int           plan_count [VALLEYS];
      int           plan_cut   [VALLEYS];
@@ -117,7 +179,7 @@
      bit           plan_outside = 1'b1;
  
      function automatic void plan_reset();
-@@ -625,6 +681,7 @@
+@@ -625,6 +734,7 @@
              plan_kind[v]  = VALLEY_RANDOM;
              plan_count[v] = 0;
              plan_cut[v]   = 16;
@@ -125,7 +187,7 @@
          end
          plan_outside = 1'b1;
      endfunction
-@@ -693,11 +750,11 @@
+@@ -693,11 +803,11 @@
                      remaining -= plan_count[v];
                  end
                  VALLEY_FOUR: begin
@@ -139,7 +201,7 @@
                              if (bin >= plan_cut[v] + 6 * c) begin
                                  parity ^= 1;
                              end
-@@ -775,6 +832,25 @@
+@@ -775,6 +885,25 @@
          queue_slice();
      endfunction
  
@@ -165,7 +227,7 @@
      function automatic void queue_junk(input int beats);
          logic [127:0] beat;
  
-@@ -1016,35 +1092,43 @@
+@@ -1016,35 +1145,44 @@
          ring_rest();
      endtask
  
@@ -186,6 +248,7 @@
      // must never fall between a last beat and the first word of that slice.
 -    function automatic void note_threshold(input int unsigned threshold);
 -        if (threshold == model_threshold) begin
++    // The sweep of the ring run is the one exception, and arms both pairs.
 +    function automatic void note_setup(input int unsigned threshold, input int pick_limit);
 +        if (threshold == model_threshold && pick_limit == model_pick_limit) begin
              return;
@@ -200,14 +263,14 @@
 -        model_threshold = threshold;
 +        model_threshold  = threshold;
 +        model_pick_limit = pick_limit;
-     endfunction
- 
--    task automatic setup_write(input int unsigned threshold, input bit bist_run = 1'b0);
++    endfunction
++
 +    // a transfer with the valid bit clear
 +    function automatic void note_defaults();
 +        note_setup(DEFAULT_THRESHOLD, 0);
-+    endfunction
-+
+     endfunction
+ 
+-    task automatic setup_write(input int unsigned threshold, input bit bist_run = 1'b0);
 +    task automatic setup_write(input int unsigned threshold, input bit bist_run = 1'b0, input int pick_limit = 0);
          logic [31:0] status;
  
@@ -218,7 +281,7 @@
      endtask
  
      task automatic read_status(output logic [31:0] status);
-@@ -1181,12 +1265,12 @@
+@@ -1181,12 +1319,12 @@
  
          start_up();
          threshold = $urandom_range('h0500, 'h0200);
@@ -234,7 +297,7 @@
          request_cycle = cycle;
          ring_wait(16);
          read_status(status);
-@@ -1194,7 +1278,7 @@
+@@ -1194,7 +1332,7 @@
  
          // late enough that a restarted March C- (10 x 512 operations) would break the bound
          wait_cycles(3800);
@@ -243,7 +306,7 @@
          ring_wait(12);
          read_status(status);
          check_status(status, 1, -1, 1, 0, -1, -1, 1'b1, "second BIST request sent during the BIST");
-@@ -1212,13 +1296,15 @@
+@@ -1212,13 +1350,15 @@
          // in_ready must stay up: the second request was ignored
          wait_cycles(2000);
  
@@ -263,7 +326,7 @@
          ring_wait(16);
          read_status(status);
          check_status(status, 1, -1, 1, 1, 0, 0, 1'b1, "BIST requested in mid-slice");
-@@ -1235,6 +1321,19 @@
+@@ -1235,6 +1375,19 @@
          source_on = 1'b0;
          ring_wait(16);
          expect_status(1, 1, 0, 1, 0, 0, "after the mid-slice BIST");
@@ -283,7 +346,7 @@
      endtask
  
      // ------------------------------------------------------------------
-@@ -1280,13 +1379,14 @@
+@@ -1280,13 +1433,14 @@
          ring_reset_assert();
          #(RESET_NS);
          ring_rst_n = 1'b1;
@@ -301,7 +364,7 @@
          delay = 3.0 + real'(step) * RING_PERIOD_NS / 4.0;
          #(delay);
  
-@@ -1311,17 +1411,19 @@
+@@ -1311,17 +1465,19 @@
  
      task automatic run_reset_clk();
          int unsigned threshold;
@@ -325,7 +388,7 @@
          source_on = 1'b1;
          wait_beat(0, $urandom_range(4000, 64));
          fork
-@@ -1334,6 +1436,7 @@
+@@ -1334,6 +1490,7 @@
          ring_wait(16);
          expect_status(1, 1, 0, 0, 0, 0, "setup kept after rst_n");
          wait_done(1);
@@ -333,7 +396,7 @@
  
          // rst_n during search or output of slice 2
          queue_random_slice();
-@@ -1356,8 +1459,9 @@
+@@ -1356,8 +1513,9 @@
          queue_junk(8 * 700);
          source_on = 1'b1;
          for (int j = 0; j < 8; j++) begin
@@ -345,7 +408,7 @@
              #(real'(j) * RING_PERIOD_NS + real'($urandom_range(3000, 0)) / 100.0);
              pulse_clk_reset();
              wait_ready();
-@@ -1371,7 +1475,7 @@
+@@ -1371,7 +1529,7 @@
  
          // rst_n abandons a BIST
          bist_hold = 1'b1;
@@ -354,7 +417,7 @@
          wait_cycles(1200);
          read_status(status);
          check_status(status, 1, -1, 1, 0, -1, -1, 1'b1, "BIST running");
-@@ -1385,12 +1489,13 @@
+@@ -1385,12 +1543,13 @@
              reset_in_bist_transfer(threshold, step);
          end
  
@@ -370,7 +433,7 @@
      endtask
  
      // ------------------------------------------------------------------
-@@ -1421,11 +1526,12 @@
+@@ -1421,11 +1580,12 @@
          ring_rest();
      endtask
  
@@ -385,7 +448,7 @@
          repeat (j) @(negedge ring_clk);
          #(2.0 + real'($urandom_range(1600, 0)) / 100.0);
          ring_rst_n = 1'b0;
-@@ -1446,13 +1552,14 @@
+@@ -1446,13 +1606,14 @@
              @(negedge ring_clk);
              word = setup_word(DEFAULT_THRESHOLD, 1'b0);
              preamble_write(word);
@@ -401,7 +464,7 @@
          end
  
          ring_wait(16);
-@@ -1466,28 +1573,28 @@
+@@ -1466,28 +1627,28 @@
  
          start_up();
          threshold = $urandom_range('h0300, 'h0080);
@@ -436,7 +499,7 @@
          wait_done(3);
          wait_cycles($urandom_range(300, 10));
          fork
-@@ -1509,7 +1616,7 @@
+@@ -1509,7 +1670,7 @@
                  pulse_clk_reset();
              end
          join
@@ -445,7 +508,7 @@
          note("rst_n and ring_rst_n pulsed together");
          check_startup_status(-1, "clear pass after both resets");
          wait_ready();
-@@ -1522,15 +1629,14 @@
+@@ -1522,15 +1683,14 @@
  
          // ring_rst_n during the setup request that follows rst_n
          for (int k = 0; k < 4; k++) begin
@@ -463,7 +526,7 @@
              note($sformatf("ring_rst_n %0d ring cycles after rst_n release", k));
              wait_ready();
              ring_wait(16);
-@@ -1538,26 +1644,41 @@
+@@ -1538,29 +1698,175 @@
          end
  
          // rst_n released while ring_rst_n is still low
@@ -509,7 +572,141 @@
      endtask
  
      // ------------------------------------------------------------------
-@@ -1569,19 +1690,20 @@
++    // Setup sweep across the search start
++    // ------------------------------------------------------------------
++
++    localparam int SWEEP_STEPS = 18;
++    localparam int SWEEP_DELAY = 6;
++    localparam int SWEEP_RING  = 955;
++
++    int unsigned sweep_thresholds [3] = '{'h0400, 'h0200, 'h0700};
++    int          sweep_limits     [3] = '{1, 0, 2};
++    int          sweep_serials    [$];
++
++    function automatic bit same_words(input word_queue_t first, input word_queue_t second);
++        if (first.size() != second.size()) begin
++            return 1'b0;
++        end
++        foreach (first[i]) begin
++            if (first[i] !== second[i]) begin
++                return 1'b0;
++            end
++        end
++        return 1'b1;
++    endfunction
++
++    // The slice must give different words for the old pair, the new pair and
++    // both mixes of them, or a search that copies half a write would pass.
++    function automatic void queue_telling_slice(input int unsigned old_threshold, input int old_limit,
++                                                input int unsigned new_threshold, input int new_limit);
++        record_queue_t records;
++        word_queue_t   words [4];
++        logic [127:0]  beat;
++
++        for (int tries = 0; tries < 20; tries++) begin
++            queue_mixed_slice();
++            records.delete();
++            for (int b = source_queue.size() - SLICE_BEATS; b < source_queue.size(); b++) begin
++                beat = source_queue[b];
++                for (int k = 0; k < RECORDS_PER_BEAT; k++) begin
++                    records.push_back(beat[16 * k +: 16]);
++                end
++            end
++            for (int i = 0; i < 4; i++) begin
++                words[i].delete();
++            end
++            slice_words(records, old_threshold, old_limit, words[0]);
++            slice_words(records, new_threshold, new_limit, words[1]);
++            slice_words(records, old_threshold, new_limit, words[2]);
++            slice_words(records, new_threshold, old_limit, words[3]);
++            if (!same_words(words[0], words[1]) && !same_words(words[2], words[0]) &&
++                !same_words(words[2], words[1]) && !same_words(words[3], words[0]) &&
++                !same_words(words[3], words[1])) begin
++                return;
++            end
++            repeat (SLICE_BEATS) begin
++                void'(source_queue.pop_back());
++            end
++        end
++        fail("bench", $sformatf("no slice tells threshold 0x%04h with pick_limit %0d from 0x%04h with %0d",
++                                old_threshold, old_limit, new_threshold, new_limit));
++    endfunction
++
++    // a ring_clk falling edge in the first fifth of a clk period
++    task automatic ring_align_phase();
++        do begin
++            @(negedge ring_clk);
++        end while ($realtime - edge_time >= period_ns / 5.0);
++        ring_seen = ring_out;
++    endtask
++
++    // One slice and one write of the next pair. The beats start a cycle later
++    // at each step while the update stays on the same ring_clk edge, so the
++    // landing moves one cycle earlier against the search start. Aligning to
++    // one phase of the two clocks keeps the landing cycle exact.
++    task automatic sweep_write(input int step);
++        int unsigned threshold;
++        int          pick_limit;
++        int          delay;
++        logic [31:0] echo;
++
++        threshold  = sweep_thresholds[(step + 1) % 3];
++        pick_limit = sweep_limits[(step + 1) % 3];
++        delay      = SWEEP_DELAY + step;
++
++        while (merge_wait || source_queue.size() > 0) begin
++            @(posedge clk);
++        end
++        source_on = 1'b0;
++        queue_telling_slice(model_threshold, model_pick_limit, threshold, pick_limit);
++        sweep_serials.push_back(slices_opened);
++        sweep_armed      = 1'b1;
++        sweep_threshold  = threshold;
++        sweep_pick_limit = pick_limit;
++
++        ring_align_phase();
++        fork
++            begin
++                wait_cycles(delay);
++                source_on = 1'b1;
++            end
++        join_none
++        ring_wait(SWEEP_RING - 32);
++        ring_shift_word(setup_word(threshold, 1'b0, pick_limit), echo);
++        ring_step(1'b0, 1'b0, 1'b1, 1'b0);
++        ring_rest();
++        model_threshold  = threshold;
++        model_pick_limit = pick_limit;
++    endtask
++
++    // Early steps land after the start and keep the old pair, late ones land
++    // before it and take the new pair. One change of side must be seen.
++    function automatic void check_sweep();
++        string text;
++        int    changes;
++
++        text    = "";
++        changes = 0;
++        foreach (sweep_serials[i]) begin
++            text = {text, setup_side[sweep_serials[i]] ? " new" : " old"};
++            if (i > 0 && setup_side[sweep_serials[i]] != setup_side[sweep_serials[i - 1]]) begin
++                changes++;
++            end
++        end
++        note($sformatf("setup sweep, delays %0d to %0d:%s", SWEEP_DELAY, SWEEP_DELAY + SWEEP_STEPS - 1, text));
++        if (changes > 1) begin
++            fail("4.4", "the slices of the setup sweep change between the old and the new pair more than once");
++        end
++        if (setup_side[sweep_serials[0]] || !setup_side[sweep_serials[SWEEP_STEPS - 1]]) begin
++            fail("bench", "the setup sweep does not reach both sides of the search start");
++        end
++    endfunction
++
++    // ------------------------------------------------------------------
+     // Run: register ring
+     // ------------------------------------------------------------------
+ 
+@@ -1569,19 +1875,20 @@
          logic [31:0] word;
          logic [31:0] status;
          logic [31:0] echo;
@@ -532,7 +729,7 @@
  
          // ring_out is ring_data[0], least significant bit first
          ring_shift_word(32'h0, echo);
-@@ -1611,7 +1733,7 @@
+@@ -1611,7 +1918,7 @@
  
          // update with shift takes the word before the edge: threshold 1, not 0
          wait_first_word(0);
@@ -541,7 +738,7 @@
          ring_align();
          ring_shift_word(word, echo);
          if (echo != 32'h0) begin
-@@ -1619,29 +1741,31 @@
+@@ -1619,29 +1926,31 @@
          end
          ring_step(1'b0, 1'b1, 1'b1, 1'b1);
          ring_rest();
@@ -579,7 +776,7 @@
          note("two updates sent two ring cycles apart");
  
          wait_done(3);
-@@ -1651,6 +1775,42 @@
+@@ -1651,6 +1960,57 @@
          if (status_slices != 4) begin
              fail("5.2", $sformatf("%0d last_slice words seen for 4 slices", status_slices));
          end
@@ -619,10 +816,25 @@
 +        if (status_slices != 6) begin
 +            fail("5.2", $sformatf("%0d last_slice words seen for 6 slices", status_slices));
 +        end
++
++        // setup writes swept across the search start, then a slice on the last pair
++        for (int step = 0; step < SWEEP_STEPS; step++) begin
++            sweep_write(step);
++        end
++        wait_done(sweep_serials[SWEEP_STEPS - 1]);
++        check_sweep();
++        queue_mixed_slice();
++        wait_done(sweep_serials[SWEEP_STEPS - 1] + 1);
++        source_on = 1'b0;
++        ring_wait(16);
++        expect_status(1, 1, 0, 0, 0, 0, "after the setup sweep");
++        if (status_slices != 7 + SWEEP_STEPS) begin
++            fail("5.2", $sformatf("%0d last_slice words seen for %0d slices", status_slices, 7 + SWEEP_STEPS));
++        end
      endtask
  
      // ------------------------------------------------------------------
-@@ -1659,13 +1819,15 @@
+@@ -1659,13 +2019,15 @@
  
      task automatic run_backpressure();
          int unsigned threshold;
@@ -640,7 +852,7 @@
          ring_wait(16);
  
          for (int s = 0; s < 5; s++) begin
-@@ -1673,7 +1835,7 @@
+@@ -1673,7 +2035,7 @@
              queue_random_slice();
          end
          valid_percent = $urandom_range(92, 70);
@@ -649,7 +861,7 @@
  
          // hold the output until the store ping-pong stops ingest
          sink_mode = SINK_LOW;
-@@ -1773,18 +1935,42 @@
+@@ -1773,18 +2135,42 @@
          plan_outside   = 1'b0;
          queue_slice();
  
@@ -693,7 +905,7 @@
      endtask
  
      // ------------------------------------------------------------------
-@@ -1793,6 +1979,7 @@
+@@ -1793,6 +2179,7 @@
  
      task automatic run_four_picks();
          int latency;
@@ -701,7 +913,7 @@
  
          start_up();
  
-@@ -1832,6 +2019,35 @@
+@@ -1832,6 +2219,35 @@
          if (latency > latency_bound(COLUMNS)) begin
              fail("7.2", $sformatf("four-pick latency %0d cycles, bound %0d", latency, latency_bound(COLUMNS)));
          end
@@ -737,3 +949,13 @@
      endtask
  
      // ------------------------------------------------------------------
+@@ -1937,6 +2353,9 @@
+         if (test_name == "bist_faults") begin
+             watchdog_ns = 4000000.0;
+         end
++        if (test_name == "ring") begin
++            watchdog_ns = 2000000.0;
++        end
+         ring_phase_ns = 1.0 + real'($urandom_range(3700, 0)) / 100.0;
+     endfunction
+ 
