@@ -154,7 +154,7 @@ define xprop_run
 endef
 
 xprop-rtl: $(OWN_OUT)/models/kit_cells.v $(OWN_OUT)/models/srp_log_table.v
-	$(call xprop_run,$(XPROP_WORK)/rtl,$(filter-out rtl/srp_log_table.sv,$(OWN_RTL_FILES)) $(OWN_OUT)/models/srp_log_table.v $(XPROP_MODELS),xprop-rtl)
+	$(call xprop_run,$(XPROP_WORK)/rtl,$(filter-out %rtl/srp_log_table.sv,$(OWN_RTL_FILES)) $(OWN_OUT)/models/srp_log_table.v $(XPROP_MODELS),xprop-rtl)
 
 XPROP_NETLIST ?= $(OWN_OUT)/netlists/6_final.v
 
