@@ -58,6 +58,18 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
      (1.1)       every own check                                                     51.53%, skew 0.538 ns
                  and release bars
                  passed
+20   48ac651     SIGNOFF PASS,       +0.036    0.00       +0.051    0         0      44,735 cells, 773,495 um2,        ``r15_pick_limit.rst``
+                 every own check                                                     51.53%, as run 19
+                 passed
+21   bbab8dd     ECO on run 20,      +0.016    0.00       +0.051    0         0      42 cells added, 3 removed         ``r15_pick_limit.rst``
+                 sign-off failed
+                 frozen, fanout
+                 and a goal
+22   6230a1f     ECO on run 20,      +0.016    0.00       +0.051    0         0      44,775 cells, 774,284 um2,        ``r15_pick_limit.rst``
+     (1.2)       SIGNOFF OPEN                                                        51.55%, 43 cells added,
+                 (goal of rerouted                                                   597 nets rerouted
+                 nets), every own
+                 check passed
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with

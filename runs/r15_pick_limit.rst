@@ -1,0 +1,176 @@
+.. ------------------------------------------------------------------
+.. r15_pick_limit.rst
+.. Runs 20 to 22: the pick-limit ECO on release 1.1
+.. ------------------------------------------------------------------
+
+===============================================
+Runs 20 to 22: the pick-limit ECO on release 1.1
+===============================================
+
+1 Starting point
+================
+
+Release 1.2 adds the pick limit of the setup word (interface
+specification, section 6.2) as a functional ECO on the routed database of
+release 1.1 (specification, section 11). Run 20 is ``make signoff`` from a
+clean clone of commit 48ac651, whose flow inputs equal those of release 1.1.
+It reproduced run 19 exactly: ``SIGNOFF PASS srp: 29 passed``, every own
+check passed with the figures of run 19, and its post-route ECO database
+is the start of the pick-limit ECO. Runs 21 and 22 ran ``make limit`` on a
+copy of run 20's build, which rebuilds only the stages whose inputs
+changed: the synthesis of the patched RTL, the patch and the ECO.
+
+2 Patch
+=======
+
+The patched RTL was synthesized with the base flow's settings (38,247
+cells). ``flow/eco_patch.py`` simulated the routed netlist of release 1.1
+(written from the database) and the patched netlist with the same 4,096
+random values on every port, register output and macro output, the new
+registers held at their reset value 0 in a second simulation of the
+patched netlist. It then looked for routed nets whose function the patch
+must change, earliest first. Its log in run 22:
+
+::
+
+    new registers: u_ring.u_bridge.setup_pick_limit[0] u_ring.u_bridge.setup_pick_limit[1] ...
+    register inputs and outputs to change: 477
+    candidate nets: 1396
+    rectify _14071_ as patched _14563_: 477 -> 1 wrong
+    patch: 8 registers, 34 gates (1 ties), 1 nets redriven, 1 pins rewired
+    PASS every register input, output port and macro input agrees
+
+Net ``_14071_`` of the routed netlist is the old pick-end compare, which
+feeds the split decision of 476 register inputs (regions, issue state,
+pick and valley counters, result word). Driving it from the new compare
+``pick_q == pick_limit_q - 1`` put all of them right, and one more input
+(``u_search.pick_q[1]``) took its new logic directly. The copy of each
+registers' fan-in cone would have held some 500 gates. The patch is listed
+in the table below.
+
+==========================================  =====  ===========================================
+item                                        count  detail
+==========================================  =====  ===========================================
+added flops (``sg13g2_sdfrbpq_1``)          8      as planned in the specification, 11.1
+added gates                                 34     11 nand2, 7 o21ai, 3 nor2, 3 inv, 2 nand3,
+                                                   2 mux2, and one each of xnor2, nor3,
+                                                   nor2_2, nand2b, a21oi and tiehi
+fanout buffer (``sg13g2_buf_2``)            1      three loads of ``net15540`` (section 4)
+routed gates removed, without loads         3      ``_40363_``, ``_58627_``, ``_58628_``
+pins moved to a nearer copy of their net    13     buffered copies, such as reset leaves
+nets whose pins changed (own count)         82     rerouted by the ECO script
+==========================================  =====  ===========================================
+
+The script compares every register input, output port and macro input
+that both netlists have. The 215 clock-gate copies of release 1.1 are in
+the routed netlist only and are not compared by it; each takes the enable
+net of the gate it copies, which is compared. Sign-off's ``equiv`` proves
+the final netlist against the patched synthesis in full.
+
+3 Placement, clocks and scan
+============================
+
+The new cells start at the centre of the cells they connect to and are
+legalized with every cell of release 1.1 locked. Each new flop takes the
+leaf net of the nearest register of its own clock, below the fanout limit
+of eight, and joins the nearest chain of its clock between two flops, so
+that no chain end moves. The ECO's log gives the leaves and chain places.
+
+=====================================  ==========================================  =====  =========
+flop                                   clock leaf                                  sinks  chain
+=====================================  ==========================================  =====  =========
+``u_ring.u_bridge.setup_pick_limit``   ``clknet_2_1__leaf_u_ring.u_bridge.setup_clk``  6, 7   5
+``u_ring.u_node.held_pick_limit``      ``clknet_5_19__leaf_ring_clk``              5, 6   7
+``u_ring.u_node.pending_data_q[18:17]``  ``clknet_5_18__leaf_ring_clk``            5, 6   7
+``u_search.pick_limit_q``              ``clknet_5_20__leaf_...clk_regs``           7, 8   5
+=====================================  ==========================================  =====  =========
+
+Chains 5 and 7 grow by four flops each, to 8 chains and 5,602 flops. In
+all, run 22 added 43 cells (8 flops, 34 gates and the fanout buffer).
+
+4 Rounds
+========
+
+Three rounds were run.
+
+- Run 21, first round: the ECO routed clean, but sign-off could not read
+  the final netlist, since each new flop had the name of its output net:
+
+  ::
+
+      ERROR: Cannot add cell `\u_ring.u_bridge.setup_pick_limit[0]' because a signal with the same name
+
+  The new flops now keep the patched netlist's instance names
+  (``...$_DFF_PN0_``).
+- Run 21, second round: 27 checks passed. ``frozen`` failed on the three
+  removed gates, which its table now lists, and on a fill pattern that
+  matched no change. ``electrical`` failed on five pins over the fanout
+  limit of eight (nine in ``shift``), ``place15541/X`` with 12 loads and
+  ``_49586_/Y`` with 10, where new pins had joined full nets or the scan
+  enable leaf of a neighbour. New pins now prefer copies and scan-enable
+  leaves below the limit, and a net still over it gives its new pins a
+  buffer. ``goals`` failed on ``nets_rerouted``, 593 against 300 (section
+  6).
+- Run 22: the ECO of the final scripts, on the same start.
+
+5 Timing
+========
+
+Timing before and after the ECO is given in the table below, from the
+flow's extraction of each database (worst slack in ns, ``func`` mode).
+
+==========  ===============  ===============  ===============  ===============
+corner      setup before     setup after      hold before      hold after
+==========  ===============  ===============  ===============  ===============
+slow        +0.036           +0.016           +0.226           +0.225
+typical     +2.426           +2.426           +0.108           +0.107
+fast        +3.217           +3.218           +0.051           +0.051
+==========  ===============  ===============  ===============  ===============
+
+"Before" is run 20's post-route ECO database (release 1.1), "after" run
+22's ECO database. The ECO's own repair found no setup or hold violation
+on estimated wires (``RSZ-0098``, ``RSZ-0033``) and added nothing.
+
+The worst setup path is the one of release 1.1 (``u_search.first_q[5]`` to
+``g_column[0].u_column.split1_q[8]``, ``runs/r14_setup_path.rst``), and
+no new cell lies on it. It lost 20 ps in run 21 because the net of
+``place17228``, one of its fanout buffers, came back from the router
+with 5 fF more (0.064 to 0.069 pF, slew 0.334 to 0.357 ns). The new
+compare lies beside it: from ``u_search.pick_q[1]`` through four new
+gates to the region registers the worst path through a new cell keeps
++0.601 ns of slack at the slow corner.
+
+6 Rerouted nets
+===============
+
+Sign-off counts 597 rerouted nets in run 22 (593 in run 21), against the
+goal of 300 that was set from the plan before the first run. The ECO
+script destroyed the wires of the 82 nets whose pins changed. The
+detailed router then read 1,128 violations back from the unchanged
+routes around them in its first pass, and rerouted about 500 neighbouring
+nets while clearing them by its fifth pass:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1128.
+    [INFO DRT-0199]   Number of violations = 1016.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The release 1.1 database is clean in sign-off's DRC, so these are the
+router's own readings of its earlier routes, as in the post-route stage
+of release 1.1. Holding the other wires needs a route of the changed nets
+alone in a scratch session, spliced into the routed database. That was not
+tried, and the goal stays open in ``signoff/pending`` with this figure.
+Cells moved and cells resized are 0, and 43 cells were added, within their
+goals.
+
+7 Not checked
+=============
+
+The patch script's comparison rests on random simulation; the proof is
+sign-off's ``equiv``. The run of the full ``make signoff`` from a clean
+checkout of the release commit was started twice and stopped both times,
+once to take the flop names of section 4 and once for time, so the
+figures of this record come from ``make limit`` on a copy of run 20's
+clean build. The base flow's inputs are the same in both commits.
