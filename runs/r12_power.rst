@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. r12_power.rst
-.. Power of the four workloads, run 17
+.. Power of the four workloads, runs 17 and 20
 .. ------------------------------------------------------------------
 
 =====================================
@@ -122,9 +122,53 @@ The array and the search side take most of the full-load power, and the
 lanes most of the ingest side. In the ingest-only window the lanes' clock
 tree (about 6 mW) and registers (about 4.5 mW) dominate.
 
-4 Not measured
+4 Slow corner
+=============
+
+Leakage is highest at the slow corner (1.08 V, 125 C), so the full-load
+and idle windows were also read there. The source is run 20, ``make
+signoff`` from a clean clone of commit 48ac651, which holds the flow
+inputs of release 1.1 and whose sign-off and own checks read as run 19's.
+The power script read the ECO's database of run 20 with the kit's slow
+Liberty (``slow_1p08V_125C``) for cells and both SRAMs, sign-off's slow
+SPEF and the two windows that run 20's own check had cut from its dump,
+with ``POWER_CORNER=slow``. Every one of the 141,012 pins took its
+activity from the dump at both corners. The typical figures are those of
+run 20's own check on the same windows.
+
+Both corners are given side by side in the table below, in mW. Leakage is
+part of each total and is listed on its own. The macro figures are
+estimates from the SRAM Liberty's internal power and leakage tables.
+
+========================  ==========  ==========  ==========  ==========
+figure (mW)               full load,  full load,  idle,       idle,
+                          typical     slow        typical     slow
+========================  ==========  ==========  ==========  ==========
+registers                 14.57       12.34       1.34        1.16
+combinational             6.17        5.10        0.66        0.58
+clock                     20.69       16.46       2.95        2.38
+cells                     41.43       33.91       4.95        4.12
+macros (estimate)         66.28       54.37       0.00        0.02
+total                     107.71      88.28       4.95        4.14
+leakage, cells            0.011       0.049       0.011       0.050
+leakage, macros           0.003       0.018       0.003       0.018
+idle / full load, cells   .           .           12.0%       12.2%
+========================  ==========  ==========  ==========  ==========
+
+Total power is about 18% lower at the slow corner, near the square of the
+supply ratio (0.81), since nearly all of it is switching and internal
+power. Leakage rises almost fivefold, from 14 to 67 uW, and still stays
+below 0.1% of full-load power and below 2% of idle power. Idle
+standard-cell power is 12.2% of full load at the slow corner, against the
+limit of 15%.
+
+5 Not measured
 ==============
 
 Macro power was not characterised on extracted parasitics, so the macro
-column is an estimate from the typical Liberty. Leakage was taken at the
-typical corner only. Power at the slow and fast corners was not run.
+column is an estimate from the typical Liberty, and at the slow corner
+from the slow one. The ingest-only and search-only windows were not run at
+the slow corner, and no window was run at the fast corner. Sign-off's own
+power check reads the typical corner only (run 20's script read the
+typical Liberty and SPEF), so the slow figures have no sign-off figure to
+compare against.

@@ -111,7 +111,11 @@ Three rounds were run.
   leaves below the limit, and a net still over it gives its new pins a
   buffer. ``goals`` failed on ``nets_rerouted``, 593 against 300 (section
   6).
-- Run 22: the ECO of the final scripts, on the same start.
+- Run 22: the ECO and sign-off of commit 513b774, on the same start, and
+  the own checks of commit 6230a1f, which changes only the four-state
+  run's file list.
+  Sign-off gave ``SIGNOFF OPEN srp_limit: 29 passed; open: goals``, the
+  goal being the rerouted nets of section 6.
 
 5 Timing
 ========

@@ -65,7 +65,7 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
                  sign-off failed
                  frozen, fanout
                  and a goal
-22   6230a1f     ECO on run 20,      +0.016    0.00       +0.051    0         0      44,775 cells, 774,284 um2,        ``r15_pick_limit.rst``
+22   513b774     ECO on run 20,      +0.016    0.00       +0.051    0         0      44,775 cells, 774,284 um2,        ``r15_pick_limit.rst``
      (1.2)       SIGNOFF OPEN                                                        51.55%, 43 cells added,
                  (goal of rerouted                                                   597 nets rerouted
                  nets), every own

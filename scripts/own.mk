@@ -243,7 +243,8 @@ utilization-rejects:
 # ------------------------------------------------------------------
 
 POWER_DB         ?= $(OWN_RESULTS)/6_final.odb
-POWER_SPEF       ?= $(OWN_SPEF_typ)
+POWER_CORNER     ?= typ
+POWER_SPEF       ?= $(OWN_SPEF_$(POWER_CORNER))
 POWER_PROPAGATED ?= 1
 POWER_WORK       ?= $(OWN_OUT)/power
 POWER_NETLIST    := $(OWN_OUT)/netlists/$(basename $(notdir $(POWER_DB))).v
@@ -272,7 +273,7 @@ power-ratios:
 	@test -z "$(POWER_SPEF)" -o -f "$(POWER_SPEF)" || { echo "FAIL power ratios: no $(POWER_SPEF)"; exit 1; }
 	@$(MAKE) --no-print-directory -f scripts/own.mk $(POWER_WORK)/windows/idle.vcd
 	@for window in $(POWER_WINDOWS); do \
-	  POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_PROPAGATED=$(POWER_PROPAGATED) \
+	  POWER_DB=$(POWER_DB) POWER_CORNER=$(POWER_CORNER) POWER_SPEF=$(POWER_SPEF) POWER_PROPAGATED=$(POWER_PROPAGATED) \
 	  POWER_VCD=$(POWER_WORK)/windows/$$window.vcd POWER_REPORT=$(POWER_WORK)/windows/$$window.json \
 	    $(OWN_OPENROAD) $(OWN_SCRIPTS)/power_window.tcl > $(POWER_WORK)/windows/$$window.log 2>&1 \
 	    || { tail -5 $(POWER_WORK)/windows/$$window.log; echo "FAIL power ratios: $$window"; exit 1; }; \

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # power_window.tcl
-# Power of one workload window at the typical corner
+# Power of one workload window at one corner
 # ------------------------------------------------------------------
 
 set database $::env(POWER_DB)
@@ -10,6 +10,18 @@ set spef     [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# Liberty of the corner, typical unless POWER_CORNER names another
+set corner       [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typ"}]
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {![dict exists $cell_corners $corner]} {
+  puts "FAIL power window: unknown corner '$corner' (slow, typ or fast)"
+  exit 1
+}
+set cell_corner [dict get $cell_corners $corner]
+set sram_corner [dict get $sram_corners $corner]
+puts "corner $corner: cells $cell_corner, SRAMs $sram_corner"
+
 foreach file [list $database $vcd] {
   if {![file exists $file]} {
     puts "FAIL power window: no input $file"
@@ -17,9 +29,9 @@ foreach file [list $database $vcd] {
   }
 }
 
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
 read_db $database
 
 # Clocks are propagated once a tree is built
