@@ -126,3 +126,12 @@ only and 12.0% for idle (DR-7), the insertion and skew script 2.410 ns and
 control output after reset (LR-4). The floorplan check runs in CI (DR-9).
 No finding of section 2 is open in release 1.1.
 
+The findings PL-1 to PL-5 of the pick-limit change are fixed in the
+specification and the ECO's configuration. Their tests ran in run 22 of
+the ECO: every testbench run of the changed bench passed in the ``bench``
+check and in ``gatesim`` on the patched synthesis and the ECO's final
+netlist, the ``ring`` run with the setup swept across the search start
+(PL-2) included, the four-state run of the changed RTL found no unknown
+control output (PL-4), and ``frozen`` passed with the removed gates listed
+(PL-5). PL-3 has no test, since a torn word needs an asynchronous reset
+inside a clock edge.

@@ -58,9 +58,9 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
      (1.1)       every own check                                                     51.53%, skew 0.538 ns
                  and release bars
                  passed
-20   48ac651     SIGNOFF PASS,       +0.036    0.00       +0.051    0         0      44,735 cells, 773,495 um2,        ``r15_pick_limit.rst``
-                 every own check                                                     51.53%, as run 19
-                 passed
+20   48ac651     SIGNOFF PASS,       +0.036    0.00       +0.051    0         0      44,735 cells, 773,495 um2,        ``r14_setup_path.rst``,
+                 every own check                                                     51.53%, as run 19                 ``r12_power.rst``,
+                 passed                                                                                                ``r15_pick_limit.rst``
 21   bbab8dd     ECO on run 20,      +0.016    0.00       +0.051    0         0      42 cells added, 3 removed         ``r15_pick_limit.rst``
                  sign-off failed
                  frozen, fanout
@@ -79,4 +79,7 @@ final report on its single extraction, and its DRC count is the router's.
 Sign-off read -0.031 ns of setup and -0.007 ns of hold on the same database
 (``r04_two_gate_levels.rst``). Runs 8 and 9 are ``make signoff`` from a
 clean checkout, and their figures are sign-off's, with DRC from the kit's
-deck.
+deck. Run 20 is ``make signoff`` from a clean checkout of commit 48ac651,
+whose flow inputs are those of release 1.1. Runs 21 and 22 are ``make
+limit`` on a copy of run 20's build, and their figures are the ECO
+sign-off's, except run 21's, which are the flow's own extraction.
