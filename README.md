@@ -8,56 +8,74 @@ mutual-information gain. It is one flat hardened block in IHP SG13G2, clocked
 at 120 MHz at the slow corner, with eight two-port lane SRAMs and two
 single-port stores.
 
-![Routed srp block of run 19: eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1](runs/srp_routed.png)
+![Routed srp block of run 22: eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1; the 43 cells of the pick-limit ECO are ringed in red](runs/srp_limit.png)
 
-This is release 1.1 of `srp`. `make signoff` from a clean checkout of
-commit 43db474 (run 19, `runs/r13_clock.rst`) ends in **SIGNOFF PASS**:
-all 29 checks of `signoff` pass in the modes `func`, `shift` and `mbist`
-at every corner, among them DRC, LVS, antennas, slack, electrical limits,
-clocks, the power grid, IR drop, equivalence, crossings and gate-level
-simulation with memory BIST on the final netlist. Every own check of what
-`signoff` does not measure passes as well, utilization included, and
-`signoff run signoff/srp.toml --release` passed on that build
-(`runs/r13_clock.rst`, section 6).
+This is release 1.2 of `srp`. It adds a per-valley pick limit to the
+setup word (bits 18:17, `pick_limit`; interface specification, section
+6.2), so that the read-retry sequencer can ask for fewer soft-read strobes
+per valley than four. A limit of 0, the default, keeps the four picks of
+release 1.1. The change was made as a functional ECO on the routed
+database of release 1.1 (specification, section 11): the RTL, model and
+testbench of release 1.1 stay frozen, the change is a set of patches in
+`eco/`, and `make limit` synthesizes the patched RTL, computes the logic
+that differs (8 flops and 34 gates in place of 3 gates), and places and
+routes it on the locked layout of release 1.1. The ECO has its own
+sign-off configuration, `signoff/srp_limit.toml`, with the same limits, a
+`[frozen]` table and its own goals. The run record is
+`runs/r15_pick_limit.rst`.
 
-Release 1.0 (commit b708c23, runs 15 and 17) missed the utilization
-target on the outline of the freeze, 50.91% against 52% +- 1. Release 1.1
-takes the smallest 1.6:1 outline inside the locked die-area goal, which
-run 16 (commit 735c4d2) showed to meet utilization but to miss the clock insertion limit
-(3.294 ns against 3.0 ns), and gives the clock tree a structure with
-margin of its own: gate clones for the search unit's bit-sliced register
-files, gates beside their root buffers, the deepest branch one level up
-the H-tree, and delay chains trimmed to the deepest branch counted without
-them (specification, section 7; `runs/r13_clock.rst`).
+Release 1.2 is **not signed off**. Run 22 (`make limit` of commit 513b774
+on a copy of run 20's clean build of release 1.1, own checks of commit
+6230a1f) ends the ECO's sign-off
+in `SIGNOFF OPEN srp_limit: 29 passed; open: goals`. Every check of
+`signoff` passes on the ECO's database, among them equivalence with the
+patched synthesis, the frozen layout (ports, pins, pin order, outline,
+placement and clock tree of release 1.1, with the added flops and the three
+removed gates listed), DRC, LVS, slack in every mode and corner, electrical
+limits and gate-level simulation with memory BIST, and every own check
+passes. The ECO's own goal of at most 300 rerouted nets is missed with 597:
+the router rerouted some 500 neighbours of the 82 changed nets
+(`signoff/pending`, `runs/r15_pick_limit.rst`, section 6). The clean-checkout
+`make signoff` of the release commit, and `signoff run --release` on
+both configurations, were not run for release 1.2.
+
+Release 1.1 (commit 43db474, run 19, `runs/r13_clock.rst`) signed off
+with every check passing, utilization included, and run 20, `make signoff`
+from a clean clone of commit 48ac651 with the same flow inputs, reproduced
+it exactly. Release 1.0 (commit b708c23, runs 15 and 17) missed the
+utilization target on the outline of the freeze; release 1.1 took the
+smallest 1.6:1 outline inside the locked die-area goal and gave the clock
+tree a structure with margin of its own (specification, section 7).
 
 ## Targets and results
 
-The figures come from run 19, `make signoff` from a clean checkout of
-commit 43db474 (`runs/r13_clock.rst`), with sign-off's parasitics. Power
-figures rest on the kit's typical cell models with sign-off's typical
-parasitics; the breakdown of the four windows in `runs/r12_power.rst` is
-that of run 17 (commit b708c23). Macro power comes from the SRAM's Liberty model and is an
-estimate.
+The figures come from run 22 on the ECO's database, with sign-off's
+parasitics (`runs/r15_pick_limit.rst`), except where release 1.1 is named.
+Power figures rest on the kit's typical cell models with sign-off's typical
+parasitics; macro power comes from the SRAM's Liberty model and is an
+estimate. The power of the four windows at the typical and slow corners is
+given in `runs/r12_power.rst`.
 
-| target | specification | measured (run 19) | source |
+| target | specification | measured (run 22) | source |
 |---|---|---|---|
 | throughput | at most 4,576 cycles a slice | 4,576 | `signoff` bench, `FIGURE slice_cycles` |
-| result latency | at most 4,740 cycles at four columns | 2,638 workload, 4,422 with four picks a valley | bench `latency_cycles`, `four_pick_latency_cycles` |
-| main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup +0.036 ns, every mode and corner | `signoff` slack |
+| result latency | at most 4,740 cycles at four columns | 2,638 workload, 4,422 with four picks a valley; 3,612, 2,757 and 1,887 at pick limits 3, 2 and 1 | bench `latency_cycles`, `four_pick_latency_cycles`, `doc/verification.rst` |
+| main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup +0.016 ns (release 1.1: +0.036), every mode and corner | `signoff` slack |
 | hold | no violation at any corner | +0.051 ns worst (fast corner) | `signoff` slack |
 | slew, load, fanout | Liberty and SDC limits | no violation | `signoff` electrical |
 | clock-pin slew | at most 150 ps at typical | 83 ps | `signoff` clocks |
-| size | about 31,000 placed instances | 29,998 logic cells; 44,735 placed cells | `signoff` size |
-| utilization | 52% | 51.53% | own check `utilization` |
-| outline | rectangle 1.6:1 | die 2,596.80 x 1,632.96 um, 4,240,470 um2 (locked goal 4,240,000 to 4,283,000) | `signoff` goals |
-| pin sides and layers | stream west, offset and ring east, test south; Metal1 to TopMetal1 | as specified | `scripts/check_floorplan.tcl`, abstract LEF check |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | slow 2.410 / 0.538 ns, typical 1.570 / 0.355, fast 1.109 / 0.275 | own check `clock-tree` |
-| power ratios | idle 15%, ingest 45%, search 85% | idle 12.0%, ingest 41.0%, search 70.9% of 41.43 mW | own check `power-ratios` |
+| size | about 31,000 placed instances | 29,923 logic cells; 44,775 placed cells | `signoff` size |
+| utilization | 52% | 51.55% | own check `utilization` |
+| outline | rectangle 1.6:1 | die 2,596.80 x 1,632.96 um, 4,240,470 um2 (locked goal 4,240,000 to 4,283,000), as release 1.1 | `signoff` goals, frozen |
+| pin sides and layers | stream west, offset and ring east, test south; Metal1 to TopMetal1 | as release 1.1 | `signoff` frozen, abstract LEF check |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | slow 2.409 / 0.538 ns, typical 1.570 / 0.354, fast 1.109 / 0.275 | own check `clock-tree` |
+| power ratios | idle 15%, ingest 45%, search 85% | idle 12.0%, ingest 41.0%, search 70.9% of 41.45 mW | own check `power-ratios` |
 | static IR drop | 2% at 1.25 times full load | 0.88% at full load | `signoff` ir |
 | current density | under 70% of the LEF DC limit at 1.25 times load | worst Metal5 0.877 mA/um, 62.6% of that bound | own check `current-density` |
 | memory BIST | passes on all ten macros in the final netlist | passes; planted faults reported on the right macro | `signoff` gatesim |
 | mutants, coverage | signoff bars | 100% all, 80% control; 99.7% lines, 98.6% branches | `signoff` mutants, coverage |
-| scan, four-state | every chain shifts; no unknown output after reset | 8 chains, 5,594 flops; 0 unknown | own checks |
+| scan, four-state | every chain shifts; no unknown output after reset | 8 chains, 5,602 flops; 0 unknown | own checks |
+| ECO size | goals of `signoff/srp_limit.toml` | 43 cells added, 0 moved, 0 resized, 3 removed; 597 nets rerouted against at most 300 | `signoff` frozen, goals |
 
 The die-area goal was locked at the RTL freeze from the cell area of the
 first full pass. The lane was changed after the freeze to cut the
@@ -78,10 +96,11 @@ and the project has no flat-timing script of its own.
 | `constraints/` | SDC of the modes `func`, `shift` and `mbist` |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks |
 | `scripts/` | floorplan check, own checks (`scripts/own.mk`) and generators |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of release 1.1 (`srp.toml`) and of the ECO (`srp_limit.toml`), the locked limits, the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, run records and the layout picture |
 | `tests/cases/` | inputs that the project's own checks must reject |
+| `eco/` | patches of the pick-limit ECO to the frozen RTL, model and testbench, and their `design.json` |
 
 ## Tools
 
@@ -95,23 +114,31 @@ installed on the build machine.
 
 The test command is `bash .ci/run`, which runs `make ci`:
 
-- `signoff run signoff/srp.toml --only lock,design,bench,mutants,coverage`
+- `make eco-source`, which applies the patches in `eco/` to a copy of the
+  frozen RTL, model and testbench under `build/eco/src`
+- `signoff run signoff/srp.toml --only lock,design,bench` and, beside it,
+  `signoff run signoff/srp_limit.toml --only lock,design,bench,mutants,coverage`
 - the flow through global placement (`make ci-flow`), which fails on an
   unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply, and the floorplan check with its rejected
   bad cases
 - `signoff run signoff/srp.toml --early` on the placed database
 
-`make signoff` rebuilds every result from the sources, writes the hand-off
-views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) and runs
-the full sign-off with `--record`, then the project's own checks of what
-`signoff` does not measure (scan shift through every chain, four-state
-simulation after reset on RTL and netlist, clock insertion and skew,
-utilization, power ratios of the four workload windows, supply current
-density). It took 139 minutes on 8 threads in run 19 (commit 43db474, `runs/r13_clock.rst`), the post-route ECO stage included, with another run beside it. Each own check is shown
-to reject a bad input with `make own-rejects`.
+`make signoff` rebuilds every result from the sources: release 1.1's
+database, then the pick-limit ECO on it (`make limit`), and the hand-off
+views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) from the
+ECO's database. It runs sign-off on both configurations, the ECO's with
+`--record`, then the project's own checks of what `signoff` does not
+measure on the ECO's database, its patched RTL and bench (scan shift
+through every chain, four-state simulation after reset on RTL and
+netlist, clock insertion and skew, utilization, power ratios of the four
+workload windows, supply current density, read-back of the views). Run 20
+took 95 minutes on 8 threads to release 1.1's database, and `make limit`
+about 35 more in runs 21 and 22. Each own check is shown to reject a bad
+input with `make own-rejects`.
 
 Other targets are `make synth`, `make floorplan`, `make place`,
-`make cts`, `make grt`, `make route`, `make finish`, `make timing`,
-`make picture` and `make picture-routed`. Build results go to `build/`,
+`make cts`, `make grt`, `make route`, `make finish`, `make eco`,
+`make limit-synth`, `make limit`, `make timing`, `make picture`,
+`make picture-routed` and `make picture-limit`. Build results go to `build/`,
 which is not committed.
