@@ -133,8 +133,9 @@ measure on the ECO's database, its patched RTL and bench (scan shift
 through every chain, four-state simulation after reset on RTL and
 netlist, clock insertion and skew, utilization, power ratios of the four
 workload windows, supply current density, read-back of the views). Run 20
-took 95 minutes on 8 threads to release 1.1's database, and `make limit`
-about 35 more in runs 21 and 22. Each own check is shown to reject a bad
+took 108 minutes on 8 threads to release 1.1's database (commit 48ac651),
+beside other runs, and `make limit`
+about 20 more in runs 21 and 22 (commits bbab8dd and 513b774). Each own check is shown to reject a bad
 input with `make own-rejects`.
 
 Other targets are `make synth`, `make floorplan`, `make place`,
