@@ -191,14 +191,19 @@ $(STAMPS)/limit_synth.done: $(STAMPS)/limit_synth.hash | $(ECO_SRC)/applied
 	touch $@
 
 # The patch is computed against the routed netlist of the post-route
-# ECO and applied to its database, which writes 6_1_fill.odb of the
-# variant limit. Setup and hold are repaired on the extracted wires of
-# that database, with margins for the gap to sign-off's extraction.
+# ECO and applied to its database (limit_eco.tcl), with setup and hold
+# repaired on sign-off's extracted wires of the untouched nets and
+# margins for the gap to sign-off's extraction. The changed nets are
+# routed from DEF in a session that holds every other net's wires as
+# special wires (limit_route.tcl), their wiring is spliced into the
+# patched DEF (def_splice.py), and limit_finish.tcl fills it and writes
+# 6_1_fill.odb of the variant limit.
 LIMIT_WORK   := $(BUILD)/limit
 LIMIT_TYP    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LIMIT_SETUP_MARGIN ?= 0.02
 LIMIT_HOLD_MARGIN  ?= 0.03
-limit_inputs = $(STAMPS)/eco.hash $(STAMPS)/limit_synth.hash flow/eco_patch.py flow/limit_eco.tcl
+limit_inputs = $(STAMPS)/eco.hash $(STAMPS)/limit_synth.hash flow/eco_patch.py flow/limit_eco.tcl \
+               flow/limit_route.tcl flow/def_splice.py flow/limit_finish.tcl flow/fastroute.tcl
 
 $(STAMPS)/limit.hash: $(STAMPS)/eco.hash $(STAMPS)/limit_synth.hash
 
@@ -220,6 +225,18 @@ $(STAMPS)/limit.done: $(STAMPS)/limit.hash $(LIMIT_WORK)/patch.json
 	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb ECO_SPEF_DIR=$(ROOT)/$(TIMING)/eco \
 	  ECO_PATCH=$(ROOT)/$(LIMIT_WORK)/patch.json ECO_CHAINS=$(ROOT)/$(RESULTS)/scan_chains.tsv \
 	  ECO_SETUP_MARGIN=$(LIMIT_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LIMIT_HOLD_MARGIN) run
+	rm -f $(LIMIT)/6_0_limit_released.txt $(LIMIT)/6_0_limit_routed.def
+	for round in 1 2 3 4 5 6; do \
+	  $(LIMIT_ORFS) RUN_SCRIPT=$(ROOT)/flow/limit_route.tcl RUN_LOG_NAME_STEM=6_0_limit_route_$$round \
+	    LIMIT_ROUND=$$round run || exit 1; \
+	  test -f $(LIMIT)/6_0_limit_routed.def && break; \
+	done; \
+	test -f $(LIMIT)/6_0_limit_routed.def || { echo "limit: violations remain after 6 routing rounds"; exit 1; }
+	python3 flow/def_splice.py --patched $(LIMIT)/6_0_limit_patched.def --routed $(LIMIT)/6_0_limit_routed.def \
+	  --changed $(LIMIT)/6_0_limit_rerouted.txt --out $(LIMIT)/6_0_limit_spliced.def \
+	  --added-out $(LIMIT)/6_0_limit_diodes.txt
+	$(LIMIT_ORFS) RUN_SCRIPT=$(ROOT)/flow/limit_finish.tcl RUN_LOG_NAME_STEM=6_0_limit_finish \
+	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb run
 	$(LIMIT_ORFS) do-6_report do-gds
 	cp $(LIMIT)/6_1_fill.sdc $(LIMIT)/6_final.sdc
 	$(call final_timing,$(LIMIT),$(TIMING)/limit)
@@ -305,8 +322,8 @@ ci: ci-signoff ci-flow ci-early
 ci-signoff: eco-source
 	@mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) --only lock,design,bench -j 6 --out build/signoff/ci > build/signoff/ci.log 2>&1 & base=$$!; \
-	$(LIMIT_SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-limit \
+	$(SIGNOFF) --only lock,design,bench -j 4 --out build/signoff/ci > build/signoff/ci.log 2>&1 & base=$$!; \
+	$(LIMIT_SIGNOFF) --only lock,design,bench,mutants,coverage -j 11 --out build/signoff/ci-limit \
 	  > build/signoff/ci-limit.log 2>&1 & limit=$$!; \
 	wait $$base || status=1; \
 	wait $$limit || status=1; \

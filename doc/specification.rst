@@ -708,9 +708,15 @@ New cells are placed in free sites beside their loads, and every existing
 cell is locked, so that no cell of release 1.1 moves. The gates of the old
 pick-end compare that the patch leaves without loads are removed, and the
 ECO's sign-off configuration lists them by name. Fill cells are taken out
-around the new cells and placed again. Only nets whose
-pins changed are rerouted, by incremental global and detailed routing.
-Antenna repair, fill and the timing repair on sign-off's parasitics follow,
-as in the post-route stage of release 1.1. The ECO has its own sign-off
+around the new cells and placed again. The timing repair on sign-off's
+parasitics of the untouched nets follows, as in the post-route stage of
+release 1.1. Only nets whose pins changed are rerouted: they are routed,
+globally and in detail, in a session of their own in which every other
+net keeps its wires as fixed special wiring. Where a new pin can be
+reached only across such a wire, the router's violation names the held
+net, which is then released and routed with the changed nets in the next
+round, from the same patched layout. Antenna repair on the routed nets,
+with every placed cell locked, ends the routing; the wiring of the routed
+nets is then spliced into the patched layout, which is filled. The ECO has its own sign-off
 configuration with the same limits, in which ports, pins, pin order,
 outline, placement and clock tree are held to the database of release 1.1.

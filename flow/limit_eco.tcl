@@ -109,7 +109,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # ------------------------------------------------------------------
 # Patch
@@ -646,10 +645,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ------------------------------------------------------------------
-# Routing of the changed nets
+# Nets to route
 # ------------------------------------------------------------------
 
-set changed 0
+# A net whose pins changed loses its wires and is routed again in a
+# session of its own (limit_route.tcl), in which every other net is
+# held as it was; the patched layout goes there as DEF
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -662,38 +664,23 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
+  lappend changed $name
 }
-puts "Nets to reroute: $changed"
+puts "Nets to reroute: [llength $changed]"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_limit_drc.rpt -droute_end_iter 64 -verbose 1
-
-# ------------------------------------------------------------------
-# Antennas, fill and supplies
-# ------------------------------------------------------------------
-
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_limit_drc.rpt -droute_end_iter 64 -verbose 1
-  incr round
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+set changed_file [open $::env(RESULTS_DIR)/6_0_limit_changed.txt w]
+puts $changed_file [join $changed \n]
+close $changed_file
 
 set added_count 0
-set added_file [open $::env(RESULTS_DIR)/added_cells.txt w]
+set added_file [open $::env(RESULTS_DIR)/6_0_limit_added.txt w]
 foreach inst [$block getInsts] {
-  if {![dict exists $masters_before [$inst getName]] && ![string match FILLER* [$inst getName]]} {
+  if {![dict exists $masters_before [$inst getName]]} {
     puts $added_file [$inst getName]
     incr added_count
   }
 }
 close $added_file
-puts "Patch summary: [llength $registers] registers, [llength [dict get $patch cells]] gates, [llength $removed] dead gates removed, $added_count cells added in all, $changed nets rerouted"
+puts "Patch summary: [llength $registers] registers, [llength [dict get $patch cells]] gates, [llength $removed] dead gates removed, $added_count cells added in all, [llength $changed] nets to reroute"
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file rootname $::env(ECO_SOURCE_DB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_def $::env(RESULTS_DIR)/6_0_limit_patched.def

@@ -1,0 +1,222 @@
+# ------------------------------------------------------------------
+# limit_route.tcl
+# Routing of the pick-limit patch's changed nets, every other wire held
+# ------------------------------------------------------------------
+
+# The detailed router reruns its first passes over the whole block and
+# reroutes neighbours of the nets it is given (597 nets for 82 changed
+# ones in run 22). Here the patched layout is read from DEF, each net
+# that keeps its pins becomes a special net whose shapes are special
+# wires, which the routers take as fixed, and only the changed nets are
+# routed. def_splice.py then puts their wiring into the patched DEF.
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/6_0_limit_patched.def
+
+# The global router takes clock nets to their own layers only where
+# the timer knows the clocks
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SRP_ROOT)/constraints/flow.sdc
+
+source $::env(SRP_ROOT)/flow/fastroute.tcl
+
+set block [ord::get_db_block]
+
+set file [open $::env(RESULTS_DIR)/6_0_limit_changed.txt]
+set changed [dict create]
+foreach name [split [string trim [read $file]] \n] {
+  dict set changed $name 1
+}
+close $file
+
+# Held nets that an earlier round's violations named are released:
+# their wires are taken off and they are routed with the changed nets
+set released [dict create]
+set released_list $::env(RESULTS_DIR)/6_0_limit_released.txt
+if {[file exists $released_list]} {
+  set file [open $released_list]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+      dict set released $name 1
+    }
+  }
+  close $file
+}
+
+# ------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------
+
+# Each shape of the net's wire becomes a special box of the same size:
+# segments on their layer, vias as the same via at the same origin
+proc hold_net {net} {
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr   [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  set count 0
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        set x [expr {[$shape xMin] - [$box xMin]}]
+        set y [expr {[$shape yMin] - [$box yMin]}]
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr count
+    }
+  }
+  odb::dbWire_destroy $wire
+  return $count
+}
+
+set held 0
+set held_shapes 0
+set to_route 0
+set to_release 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $changed [$net getName]]} {
+    incr to_route
+    continue
+  }
+  if {[dict exists $released [$net getName]]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr to_release
+    continue
+  }
+  incr held_shapes [hold_net $net]
+  incr held
+}
+puts "Round $::env(LIMIT_ROUND): held nets: $held with $held_shapes shapes; changed nets: $to_route; released nets: $to_release"
+if {$to_route != [dict size $changed]} {
+  error "[dict size $changed] changed nets listed, $to_route found in the DEF"
+}
+if {$to_release != [dict size $released]} {
+  error "[dict size $released] released nets listed, $to_release found in the DEF"
+}
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Where a new pin can only be reached across a held wire, the router
+# cannot clear the violation. Each held net that a violation names is
+# listed for release, and the next round (a session of its own, from the
+# same DEF) routes it with the changed nets. A second global route in
+# one session lost the pins of released nets (DRT-0218).
+set drc_report $::env(REPORTS_DIR)/6_0_limit_drc.rpt
+
+# Held nets that the report names, and the count of violations
+proc report_nets {report} {
+  set file [open $report]
+  set violations 0
+  set names [dict create]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # split by spaces: a list would drop the backslash of an escaped bracket
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $file
+  set held {}
+  foreach name [dict keys $names] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend held $name
+    }
+  }
+  return [list $violations $held]
+}
+
+global_route -allow_congestion -verbose
+detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+lassign [report_nets $drc_report] violations held_named
+puts "Routing round $::env(LIMIT_ROUND): $violations violations, [llength $held_named] held nets named"
+if {$violations > 0 && [llength $held_named] > 0} {
+  set file [open $released_list a]
+  foreach name $held_named {
+    puts $file $name
+  }
+  close $file
+  puts "Round $::env(LIMIT_ROUND): [llength $held_named] held nets released for the next round"
+  exit
+}
+if {$violations > 0} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  lassign [report_nets $drc_report] violations held_named
+  if {$violations > 0} {
+    error "$violations routing violations remain among the routed nets"
+  }
+}
+
+# Diodes go beside the routed nets only, and no placed cell moves
+proc repair_antennas_locked {} {
+  set placed {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  repair_antennas
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas_locked
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  lassign [report_nets $drc_report] violations names
+  if {$violations > 0} {
+    error "$violations routing violations after antenna repair"
+  }
+  incr round
+}
+if {[check_antennas]} {
+  error "antenna violations remain on the routed nets after $round rounds"
+}
+
+set rerouted_file [open $::env(RESULTS_DIR)/6_0_limit_rerouted.txt w]
+puts $rerouted_file [join [concat [dict keys $changed] [dict keys $released]] \n]
+close $rerouted_file
+puts "Nets routed: [expr {[dict size $changed] + [dict size $released]}], [dict size $changed] changed and [dict size $released] released"
+
+write_def $::env(RESULTS_DIR)/6_0_limit_routed.def
