@@ -316,7 +316,7 @@ picture-limit: limit
 SIGNOFF       := signoff run signoff/srp.toml
 LIMIT_SIGNOFF := signoff run signoff/srp_limit.toml
 
-ci: ci-signoff ci-flow ci-early
+ci: ci-signoff ci-flow ci-early splice-rejects
 
 # Both configurations run side by side, each printing its own log
 ci-signoff: eco-source
@@ -329,6 +329,25 @@ ci-signoff: eco-source
 	wait $$limit || status=1; \
 	cat build/signoff/ci.log build/signoff/ci-limit.log; \
 	exit $$status
+
+# def_splice.py on a hand-written DEF pair: the good pair splices, and a
+# moved cell or a held net that was routed again is refused
+SPLICE_CASES := tests/cases/splice
+.PHONY: splice-rejects
+splice-rejects:
+	@mkdir -p $(CHECKS)/splice
+	python3 flow/def_splice.py --patched $(SPLICE_CASES)/patched.def --routed $(SPLICE_CASES)/routed.def \
+	  --changed $(SPLICE_CASES)/changed.txt --out $(CHECKS)/splice/good.def --added-out $(CHECKS)/splice/good.txt
+	@grep -q 'ROUTED Metal3' $(CHECKS)/splice/good.def || { echo "splice-rejects: FAIL (good pair lost its wiring)"; exit 1; }
+	@for bad in bad_moved:'component u2 differs' bad_rerouted:'routed that are not changed'; do \
+	  case=$${bad%%:*}; says=$${bad#*:}; \
+	  if python3 flow/def_splice.py --patched $(SPLICE_CASES)/patched.def --routed $(SPLICE_CASES)/$$case.def \
+	       --changed $(SPLICE_CASES)/changed.txt --out $(CHECKS)/splice/$$case.def \
+	       --added-out $(CHECKS)/splice/$$case.txt > $(CHECKS)/splice/$$case.log 2>&1; then \
+	    echo "splice-rejects: FAIL ($$case passed)"; exit 1; fi; \
+	  grep -q "$$says" $(CHECKS)/splice/$$case.log || { echo "splice-rejects: FAIL ($$case rejected for another reason)"; exit 1; }; \
+	done
+	@echo "splice-rejects: PASS"
 
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/signoff/ci-early

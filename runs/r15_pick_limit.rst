@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. r15_pick_limit.rst
-.. Runs 20 to 22: the pick-limit ECO on release 1.1
+.. Runs 20 to 24: the pick-limit ECO on release 1.1
 .. ------------------------------------------------------------------
 
 ===============================================
-Runs 20 to 22: the pick-limit ECO on release 1.1
+Runs 20 to 24: the pick-limit ECO on release 1.1
 ===============================================
 
 1 Starting point
@@ -16,9 +16,10 @@ release 1.1 (specification, section 11). Run 20 is ``make signoff`` from a
 clean clone of commit 48ac651, whose flow inputs equal those of release 1.1.
 It reproduced run 19 exactly: ``SIGNOFF PASS srp: 29 passed``, every own
 check passed with the figures of run 19, and its post-route ECO database
-is the start of the pick-limit ECO. Runs 21 and 22 ran ``make limit`` on a
+is the start of the pick-limit ECO. Runs 21 to 23 ran ``make limit`` on a
 copy of run 20's build, which rebuilds only the stages whose inputs
-changed: the synthesis of the patched RTL, the patch and the ECO.
+changed: the synthesis of the patched RTL, the patch and the ECO. Run 24
+is ``make signoff`` from a clean clone of the release commit (section 8).
 
 2 Patch
 =======
@@ -58,7 +59,7 @@ added gates                                 34     11 nand2, 7 o21ai, 3 nor2, 3 
 fanout buffer (``sg13g2_buf_2``)            1      three loads of ``net15540`` (section 4)
 routed gates removed, without loads         3      ``_40363_``, ``_58627_``, ``_58628_``
 pins moved to a nearer copy of their net    13     buffered copies, such as reset leaves
-nets whose pins changed (own count)         82     rerouted by the ECO script
+nets whose pins changed (own count)         82     routed again (section 6)
 ==========================================  =====  ===========================================
 
 The script compares every register input, output port and macro input
@@ -116,6 +117,9 @@ Three rounds were run.
   run's file list.
   Sign-off gave ``SIGNOFF OPEN srp_limit: 29 passed; open: goals``, the
   goal being the rerouted nets of section 6.
+- Run 23: the routing of section 6, commit 7d0375a, on the same start.
+  Sign-off's ``frozen`` and ``goals`` passed with 112 nets rerouted; its
+  full run is given in section 8 with run 24's.
 
 5 Timing
 ========
@@ -132,27 +136,38 @@ fast        +3.217           +3.218           +0.051           +0.051
 ==========  ===============  ===============  ===============  ===============
 
 "Before" is run 20's post-route ECO database (release 1.1), "after" run
-22's ECO database. The ECO's own repair found no setup or hold violation
-on estimated wires (``RSZ-0098``, ``RSZ-0033``) and added nothing.
+22's and run 23's ECO databases.
+
+==========  ===============  ===============  ===============  ===============
+corner      setup run 22     setup run 23     hold run 22      hold run 23
+==========  ===============  ===============  ===============  ===============
+slow        +0.016           +0.036           +0.225           +0.226
+typical     +2.426           +2.426           +0.107           +0.108
+fast        +3.218           +3.218           +0.051           +0.051
+==========  ===============  ===============  ===============  ===============
+
+The ECO's own repair found no setup or hold violation on estimated wires
+(``RSZ-0098``, ``RSZ-0033``) and added nothing.
 
 The worst setup path is the one of release 1.1 (``u_search.first_q[5]`` to
 ``g_column[0].u_column.split1_q[8]``, ``runs/r14_setup_path.rst``), and
-no new cell lies on it. It lost 20 ps in run 21 because the net of
+no new cell lies on it. It lost 20 ps in runs 21 and 22 because the net of
 ``place17228``, one of its fanout buffers, came back from the router
-with 5 fF more (0.064 to 0.069 pF, slew 0.334 to 0.357 ns). The new
-compare lies beside it: from ``u_search.pick_q[1]`` through four new
-gates to the region registers the worst path through a new cell keeps
-+0.601 ns of slack at the slow corner.
+with 5 fF more (0.064 to 0.069 pF, slew 0.334 to 0.357 ns). In run 23
+that net keeps its wires, and the slack of release 1.1 (+0.036 ns) stands.
+The new compare lies beside it: from ``u_search.pick_q[1]`` through four
+new gates to the region registers the worst path through a new cell kept
++0.601 ns of slack at the slow corner in run 22.
 
 6 Rerouted nets
 ===============
 
-Sign-off counts 597 rerouted nets in run 22 (593 in run 21), against the
-goal of 300 that was set from the plan before the first run. The ECO
-script destroyed the wires of the 82 nets whose pins changed. The
-detailed router then read 1,128 violations back from the unchanged
-routes around them in its first pass, and rerouted about 500 neighbouring
-nets while clearing them by its fifth pass:
+The goal of 300 rerouted nets was set from the plan before the first run.
+In runs 21 and 22 the ECO script destroyed the wires of the 82 nets whose
+pins changed and ran the detailed router on the database. The router read
+1,128 violations back from the unchanged routes around them in its first
+pass, and rerouted about 500 neighbouring nets while clearing them by its
+fifth pass; sign-off counted 597 rerouted nets in run 22 (593 in run 21):
 
 ::
 
@@ -161,13 +176,44 @@ nets while clearing them by its fifth pass:
     ...
     [INFO DRT-0199]   Number of violations = 0.
 
-The release 1.1 database is clean in sign-off's DRC, so these are the
-router's own readings of its earlier routes, as in the post-route stage
-of release 1.1. Holding the other wires needs a route of the changed nets
-alone in a scratch session, spliced into the routed database. That was not
-tried, and the goal stays open in ``signoff/pending`` with this figure.
-Cells moved and cells resized are 0, and 43 cells were added, within their
-goals.
+Run 23 holds the other wires. ``flow/limit_eco.tcl`` writes the patched
+layout as DEF, with the changed nets' wires taken off, and the list of
+those nets. ``flow/limit_route.tcl`` reads the DEF in a session of its own,
+turns every other signal net into a special net whose wire shapes become
+special boxes of the same size (segments on their layer, vias at their
+origin), and routes the rest globally and in detail (20 iterations). Each
+held net that a remaining violation names is listed for release, and the
+next round, a new session from the same DEF, routes it with the changed
+nets. A second global route in one session had lost the pins of the
+released nets (``DRT-0218``, guide not connected), hence one session a
+round. Run 23's rounds:
+
+::
+
+    Round 1: held nets: 44794 with 585510 shapes; changed nets: 82; released nets: 0
+    Routing round 1: 63 violations, 26 held nets named
+    Round 2: held nets: 44768 with 584893 shapes; changed nets: 82; released nets: 26
+    Routing round 2: 2 violations, 2 held nets named
+    Round 3: held nets: 44766 with 584852 shapes; changed nets: 82; released nets: 28
+    Routing round 3: 0 violations, 0 held nets named
+    [INFO ANT-0002] Found 0 net violations.
+    Nets routed: 110, 82 changed and 28 released
+
+The violations of round 1 named 26 held nets beside routed ones; a trial
+of the same round stopped at its 11th iteration had them as 45 shorts and
+15 spacing violations on Metal2 and one spacing violation on Metal3. Where
+they lay was not read further. ``flow/def_splice.py``
+takes the routed nets' wiring, the via definitions and the components of
+the routing session into the patched DEF, and fails if any component moved
+or changed, a via definition was lost, or a net off the list was routed;
+``make splice-rejects`` shows it refusing a moved cell and a held net that
+was routed again. ``flow/limit_finish.tcl`` reads the spliced DEF, places
+the fill and writes the ECO's database. Rounds 1 and 2 took 7 and 3
+minutes on 8 threads, round 3 one.
+
+Sign-off counts 112 rerouted nets in run 23, within the goal; its own
+count is 110 routed nets. Cells moved and cells resized are 0, and 43
+cells were added, within their goals.
 
 7 Not checked
 =============

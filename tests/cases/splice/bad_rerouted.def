@@ -1,0 +1,24 @@
+# Deliberate bad case for def_splice.py, which must reject it
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tiny ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+VIAS 1 ;
+    - via_a
+      + RECT Metal1 ( -100 -100 ) ( 100 100 )
+      + RECT Via1 ( -50 -50 ) ( 50 50 )
+      + RECT Metal2 ( -100 -100 ) ( 100 100 ) ;
+END VIAS
+COMPONENTS 2 ;
+    - u1 sg13g2_inv_1 + PLACED ( 1000 1000 ) N ;
+    - u2 sg13g2_inv_1 + PLACED ( 3000 1000 ) N ;
+END COMPONENTS
+NETS 2 ;
+    - held ( u1 A ) ( u2 Y )
+      + ROUTED Metal4 ( 1100 1200 ) ( 3100 * ) ;
+    - changed ( u1 Y ) ( u2 A )
+      + ROUTED Metal3 ( 1200 1500 ) ( 3200 * ) ;
+END NETS
+END DESIGN

@@ -18,8 +18,12 @@ release 1.1. The change was made as a functional ECO on the routed
 database of release 1.1 (specification, section 11): the RTL, model and
 testbench of release 1.1 stay frozen, the change is a set of patches in
 `eco/`, and `make limit` synthesizes the patched RTL, computes the logic
-that differs (8 flops and 34 gates in place of 3 gates), and places and
-routes it on the locked layout of release 1.1. The ECO has its own
+that differs (8 flops and 34 gates in place of 3 gates), and places it on
+the locked layout of release 1.1. The nets whose pins changed are routed
+in a session of their own, in which every other net keeps its wires as
+fixed special wiring; a held net that blocks a new pin is released and
+routed with them in the next round, and the routed wiring is spliced back
+into the layout. The ECO has its own
 sign-off configuration, `signoff/srp_limit.toml`, with the same limits, a
 `[frozen]` table and its own goals. The run record is
 `runs/r15_pick_limit.rst`.
@@ -123,6 +127,9 @@ The test command is `bash .ci/run`, which runs `make ci`:
   macro or an unconnected supply, and the floorplan check with its rejected
   bad cases
 - `signoff run signoff/srp.toml --early` on the placed database
+- `make splice-rejects`, in which the DEF splice of the ECO's routing
+  (`flow/def_splice.py`) refuses a moved cell and a held net that was
+  routed again
 
 `make signoff` rebuilds every result from the sources: release 1.1's
 database, then the pick-limit ECO on it (`make limit`), and the hand-off
