@@ -18,9 +18,33 @@ source $::env(SRP_ROOT)/flow/fastroute.tcl
 
 set block [ord::get_db_block]
 
+# A database read from DEF has no global connection rules: these are
+# the rules of pdn.tcl, which the base flow's database holds
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+# Every supply pin of every cell and macro is on its net
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      if {$unconnected < 5} {
+        puts "supply pin without a net: [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are on no net"
+}
 
 set violations [check_antennas]
 if {$violations > 0} {
