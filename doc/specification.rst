@@ -712,7 +712,8 @@ around the new cells and placed again. The timing repair on sign-off's
 parasitics of the untouched nets follows, as in the post-route stage of
 release 1.1. Only nets whose pins changed are rerouted: they are routed,
 globally and in detail, in a session of their own in which every other
-net keeps its wires as fixed special wiring. Where a new pin can be
+net keeps its wires, segments, vias and patches alike, as fixed special
+wiring. Where a new pin can be
 reached only across such a wire, the router's violation names the held
 net, which is then released and routed with the changed nets in the next
 round, from the same patched layout. Antenna repair on the routed nets,

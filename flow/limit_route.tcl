@@ -54,8 +54,58 @@ if {[file exists $released_list]} {
 # Held nets
 # ------------------------------------------------------------------
 
+# The wire path iterator gives segments and vias but not the patches
+# (RECT in DEF) that the detailed router adds for minimum area and
+# step; run 24 routed new wires next to them (14 Metal2 spacing
+# violations in the sign-off). Every patch is taken from the DEF text,
+# and a RECT that the pattern does not read stops the session (it did
+# once, before the pattern took the TAPER of nets with a wider rule).
+proc read_patches {def_file} {
+  set patches [dict create]
+  set file [open $def_file]
+  set in_nets 0
+  set net ""
+  set count 0
+  set rect_words 0
+  set pattern {(?:NEW|ROUTED)\s+(\S+)(?:\s+TAPER|\s+TAPERRULE\s+\S+|\s+STYLE\s+\d+|\s+MASK\s+\d+)*\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)}
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^NETS\s} $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+      set net $name
+    }
+    if {[string first RECT $line] < 0} {
+      continue
+    }
+    incr rect_words [regexp -all {\mRECT\M} $line]
+    foreach {all layer x y dx1 dy1 dx2 dy2} [regexp -all -inline $pattern $line] {
+      dict lappend patches $net [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                                     [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      incr count
+    }
+  }
+  close $file
+  if {!$in_nets} {
+    error "no NETS section in $def_file"
+  }
+  if {$count != $rect_words} {
+    error "$rect_words RECT patches in the NETS of $def_file, $count read"
+  }
+  return [list $count $patches]
+}
+lassign [read_patches $::env(RESULTS_DIR)/6_0_limit_patched.def] patch_count patches
+puts "Round $::env(LIMIT_ROUND): $patch_count wire patches in the DEF"
+
 # Each shape of the net's wire becomes a special box of the same size:
-# segments on their layer, vias as the same via at the same origin
+# segments on their layer, vias as the same via at the same origin,
+# and the net's patches as boxes on their layer
 proc hold_net {net} {
   $net setSpecial
   foreach iterm [$net getITerms] {
@@ -90,12 +140,25 @@ proc hold_net {net} {
       incr count
     }
   }
+  if {[dict exists $::patches [$net getName]]} {
+    foreach patch [dict get $::patches [$net getName]] {
+      lassign $patch layer_name x1 y1 x2 y2
+      set layer [[[ord::get_db] getTech] findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "patch of [$net getName] on unknown layer $layer_name"
+      }
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      incr count
+      incr ::held_patches
+    }
+  }
   odb::dbWire_destroy $wire
   return $count
 }
 
 set held 0
 set held_shapes 0
+set held_patches 0
 set to_route 0
 set to_release 0
 foreach net [$block getNets] {
@@ -117,7 +180,7 @@ foreach net [$block getNets] {
   incr held_shapes [hold_net $net]
   incr held
 }
-puts "Round $::env(LIMIT_ROUND): held nets: $held with $held_shapes shapes; changed nets: $to_route; released nets: $to_release"
+puts "Round $::env(LIMIT_ROUND): held nets: $held with $held_shapes shapes ($held_patches patches); changed nets: $to_route; released nets: $to_release"
 if {$to_route != [dict size $changed]} {
   error "[dict size $changed] changed nets listed, $to_route found in the DEF"
 }

@@ -215,12 +215,61 @@ Sign-off counts 112 rerouted nets in run 23, within the goal; its own
 count is 110 routed nets. Cells moved and cells resized are 0, and 43
 cells were added, within their goals.
 
-7 Not checked
+7 Sign-off of runs 23 and 24
+===========================
+
+Run 23 is the full sign-off of the ECO's database made by commit 7d0375a
+with the finish script of commit e4b89cf, on a copy of run 20's build
+(``signoff run signoff/srp_limit.toml -j 7``, 56 minutes). Its first
+sign-off had failed ``grid``: the database read from DEF has no supply
+connection rules, and 272,524 supply pins were on no net. Commit e4b89cf
+gives the grid script's rules again before the connection and stops the
+finish stage on any supply pin without a net; without the rules, that
+test found 86 such pins on the spliced DEF before fill.
+
+Run 24 is ``make signoff`` from a clean clone of commit e4b89cf with an
+empty home, 11:02 to 13:59 (177 minutes: the flow on 8 threads, then
+both sign-offs side by side with ``-j 7`` each, then the own checks). Release 1.1's configuration ends in ``SIGNOFF PASS srp:
+30 passed``, setup +0.036 ns, hold +0.051 ns, as run 20. The ECO's ends in::
+
+    SIGNOFF FAIL srp_limit (not signed off): 28 passed; failed: routing, drc;
+      not applicable: rebuilt, levels, faults, record
+    FAIL  routing  fail rules/Metal_Spacing/Metal2: 14 ...
+                   _00842_ and net17935 at 2379.360 1048.108 um, ...
+    FAIL  drc      fail rule/M2.b: 13 of '5.17. M2.b: Min. Metal2 space or
+                   notch: 0.21 um.' at (2235.84, 1014.51) in srp, ...
+    PASS  goals    6 of 6 items passed
+
+Run 23 gave the same 14 and 13 violations; its ``goals`` failed only on
+a pending row that its copy still had and that commit 7d0375a removes.
+In both runs every other check passed, among them ``frozen`` (43 cells
+added, 3 removed, 0 moved, 0 resized), ``equiv``, ``lvs``, ``slack``
+(setup +0.036 ns, hold +0.051 ns), ``electrical``, ``gatesim`` and the
+goal of at most 300 rerouted nets (112). Every own check of run 24
+passed.
+
+Each violation pairs a held net with a routed one. The first lies on a
+patch of the held net ``_00842_``, which the patched DEF gives as::
+
+    NEW Metal2 ( 2379360 1048740 ) RECT ( -100 -570 100 0 )
+
+that is, a Metal2 box from y 1048.170 to 1048.740 um, beside which the
+router placed ``net17935``. The wire path iterator that
+``flow/limit_route.tcl`` used to copy the held wires returns segments and
+vias but not these patches, so the routing session did not see them, and
+its own check found no violation. Only the first of the 14 was traced to
+its patch; the others were not read one by one. The routing script now
+reads every ``RECT`` of the DEF's nets from the text, stops if a
+``RECT`` does not match its pattern, and holds the patches as special
+boxes with the rest of the wire. Its first trial stopped on that count
+(72,055 ``RECT`` in the nets, 69,572 read): patches of nets with a wider
+rule carry ``TAPER`` before the point, which the pattern now takes. That change was made after run 24 and
+is not in the sign-off of either run.
+
+8 Not checked
 =============
 
 The patch script's comparison rests on random simulation; the proof is
-sign-off's ``equiv``. The run of the full ``make signoff`` from a clean
-checkout of the release commit was started twice and stopped both times,
-once to take the flop names of section 4 and once for time, so the
-figures of this record come from ``make limit`` on a copy of run 20's
-clean build. The base flow's inputs are the same in both commits.
+sign-off's ``equiv``. ``signoff run --release`` was not run on either
+configuration of run 24, since the ECO's failed. The held-patch routing
+script was not run to a sign-off in this record.

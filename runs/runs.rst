@@ -70,6 +70,15 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
                  (goal of rerouted                                                   597 nets rerouted
                  nets), every own
                  check passed
+23   e4b89cf     ECO on run 20,      +0.036    0.00       +0.051    0         13     43 cells added, 3 removed,        ``r15_pick_limit.rst``
+                 SIGNOFF FAIL                                                        112 nets rerouted
+                 (routing, DRC)
+24   e4b89cf     release 1.1         +0.036    0.00       +0.051    0         13     773,495 um2 as run 20; ECO        ``r15_pick_limit.rst``
+                 SIGNOFF PASS; ECO                                                   43 cells added, 112 nets
+                 SIGNOFF FAIL                                                        rerouted
+                 (routing, DRC),
+                 every own check
+                 passed
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with
@@ -82,4 +91,8 @@ clean checkout, and their figures are sign-off's, with DRC from the kit's
 deck. Run 20 is ``make signoff`` from a clean checkout of commit 48ac651,
 whose flow inputs are those of release 1.1. Runs 21 and 22 are ``make
 limit`` on a copy of run 20's build, and their figures are the ECO
-sign-off's, except run 21's, which are the flow's own extraction.
+sign-off's, except run 21's, which are the flow's own extraction. Run 23
+is the ECO of commit 7d0375a with the finish script of commit e4b89cf on
+a copy of run 20's build, run 24 ``make signoff`` from a clean checkout
+of commit e4b89cf; their DRC count is the kit deck's on the ECO's
+database, and their timing the ECO sign-off's.

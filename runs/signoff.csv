@@ -43,11 +43,11 @@ srp_limit,core_area_um2,4.14911e+06
 srp_limit,die_area_um2,4.24047e+06
 srp_limit,excepted_endpoints,13574
 srp_limit,exceptions,14
-srp_limit,hold_slack_ns,0.051341
+srp_limit,hold_slack_ns,0.051222
 srp_limit,max_delays_ns,48.333
 srp_limit,period_ns,8.333
-srp_limit,power_mw,107.808
-srp_limit,setup_slack_ns,0.016268
+srp_limit,power_mw,107.809
+srp_limit,setup_slack_ns,0.035969
 srp_limit,synth_cells,38237
 srp_limit,timed_endpoints,45479
-srp_limit,wire_length_um,2.70476e+06
+srp_limit,wire_length_um,2.70492e+06
