@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. r15_pick_limit.rst
-.. Runs 20 to 24: the pick-limit ECO on release 1.1
+.. Runs 20 to 25: the pick-limit ECO on release 1.1
 .. ------------------------------------------------------------------
 
 ===============================================
-Runs 20 to 24: the pick-limit ECO on release 1.1
+Runs 20 to 25: the pick-limit ECO on release 1.1
 ===============================================
 
 1 Starting point
@@ -19,7 +19,9 @@ check passed with the figures of run 19, and its post-route ECO database
 is the start of the pick-limit ECO. Runs 21 to 23 ran ``make limit`` on a
 copy of run 20's build, which rebuilds only the stages whose inputs
 changed: the synthesis of the patched RTL, the patch and the ECO. Run 24
-is ``make signoff`` from a clean clone of the release commit (section 8).
+is ``make signoff`` from a clean clone of commit e4b89cf (section 7), and
+run 25 ``make limit`` on a copy of run 24's build with the routing that
+holds the wire patches (section 8).
 
 2 Patch
 =======
@@ -119,7 +121,7 @@ Three rounds were run.
   goal being the rerouted nets of section 6.
 - Run 23: the routing of section 6, commit 7d0375a, on the same start.
   Sign-off's ``frozen`` and ``goals`` passed with 112 nets rerouted; its
-  full run is given in section 8 with run 24's.
+  full run is given in section 7 with run 24's.
 
 5 Timing
 ========
@@ -263,13 +265,47 @@ reads every ``RECT`` of the DEF's nets from the text, stops if a
 ``RECT`` does not match its pattern, and holds the patches as special
 boxes with the rest of the wire. Its first trial stopped on that count
 (72,055 ``RECT`` in the nets, 69,572 read): patches of nets with a wider
-rule carry ``TAPER`` before the point, which the pattern now takes. That change was made after run 24 and
-is not in the sign-off of either run.
+rule carry ``TAPER`` before the point, which the pattern now takes. That change was made after run 24;
+run 25 (section 8) is its sign-off.
 
-8 Not checked
+8 Run 25: the patches held
+==========================
+
+Run 25 is ``make limit`` with the routing script of commit f6c2f0f on a
+copy of run 24's build, then ``signoff run signoff/srp_limit.toml -j 14``
+(37 minutes). Its rounds::
+
+    Round 1: 72055 wire patches in the DEF
+    Round 1: held nets: 44794 with 657565 shapes (72055 patches); changed nets: 82; released nets: 0
+    Routing round 1: 58 violations, 25 held nets named
+    Round 2: held nets: 44769 with 656888 shapes (71982 patches); changed nets: 82; released nets: 25
+    Routing round 2: 2 violations, 2 held nets named
+    Round 3: held nets: 44767 with 656843 shapes (71978 patches); changed nets: 82; released nets: 27
+    Routing round 3: 0 violations, 0 held nets named
+    [INFO ANT-0002] Found 0 net violations.
+    Nets routed: 109, 82 changed and 27 released
+    def_splice: 109 nets spliced, 44767 kept, 0 vias and 0 components added
+
+Its sign-off::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  routing      6 of 6 items passed      (0 violations, 0 shorts, 0 opens)
+    PASS  drc          3 of 3 items passed      (862 rules of the kit's deck)
+    PASS  goals        6 of 6 items passed      (cells_added 43, cells_moved 0,
+                                                 nets_rerouted 111)
+    SIGNOFF PASS srp_limit: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup slack is +0.036 ns and hold slack +0.051 ns (sign-off's slack);
+the flow's own extraction gives setup +0.036, +2.426 and +3.218 ns and
+hold +0.226, +0.108 and +0.051 ns at the slow, typical and fast corners,
+as in run 23. The picture of the block in ``srp_limit.png`` is run 25's.
+
+9 Not checked
 =============
 
 The patch script's comparison rests on random simulation; the proof is
-sign-off's ``equiv``. ``signoff run --release`` was not run on either
-configuration of run 24, since the ECO's failed. The held-patch routing
-script was not run to a sign-off in this record.
+sign-off's ``equiv``. The project's own checks are not recorded here
+for run 25's database (they were started after its sign-off); on run
+24's database every one passed. The clean-checkout
+``make signoff`` of commit f6c2f0f or later, and ``signoff run
+--release`` on either configuration, were not run for release 1.2.

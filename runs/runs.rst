@@ -79,6 +79,9 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
                  (routing, DRC),
                  every own check
                  passed
+25   f6c2f0f     ECO on run 24,      +0.036    0.00       +0.051    0         0      43 cells added, 3 removed,        ``r15_pick_limit.rst``
+                 SIGNOFF PASS                                                        111 nets rerouted
+                 srp_limit
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with
@@ -94,5 +97,6 @@ limit`` on a copy of run 20's build, and their figures are the ECO
 sign-off's, except run 21's, which are the flow's own extraction. Run 23
 is the ECO of commit 7d0375a with the finish script of commit e4b89cf on
 a copy of run 20's build, run 24 ``make signoff`` from a clean checkout
-of commit e4b89cf; their DRC count is the kit deck's on the ECO's
-database, and their timing the ECO sign-off's.
+of commit e4b89cf, run 25 ``make limit`` with the routing script of
+commit f6c2f0f on a copy of run 24's build; their DRC count is the kit
+deck's on the ECO's database, and their timing the ECO sign-off's.

@@ -8,7 +8,7 @@ mutual-information gain. It is one flat hardened block in IHP SG13G2, clocked
 at 120 MHz at the slow corner, with eight two-port lane SRAMs and two
 single-port stores.
 
-![Routed srp block of run 22: eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1; the 43 cells of the pick-limit ECO are ringed in red](runs/srp_limit.png)
+![Routed srp block of run 25: eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1; the 43 cells of the pick-limit ECO are ringed in red](runs/srp_limit.png)
 
 This is release 1.2 of `srp`. It adds a per-valley pick limit to the
 setup word (bits 18:17, `pick_limit`; interface specification, section
@@ -28,22 +28,24 @@ sign-off configuration, `signoff/srp_limit.toml`, with the same limits, a
 `[frozen]` table and its own goals. The run record is
 `runs/r15_pick_limit.rst`.
 
-Release 1.2 is **not signed off**. Run 24, `make signoff` from a clean
-clone of commit e4b89cf with an empty home, ends release 1.1's
-configuration in `SIGNOFF PASS srp: 30 passed` and the ECO's in
-`SIGNOFF FAIL srp_limit: 28 passed; failed: routing, drc`: 14 Metal2
-spacing violations in the router's check and 13 of the kit deck's rule
-M2.b (0.21 um), each between a routed net and a held one. The routing
-session had held each net's segments and vias but not its patches
-(`RECT` in DEF), and routed new wires next to them. Every other check of
-the ECO passes, among them equivalence with the patched synthesis, the
-frozen layout (43 cells added, 3 removed, 0 moved, 0 resized), LVS, slack
-in every mode and corner (setup +0.036 ns, hold +0.051 ns), electrical
-limits, gate-level simulation with memory BIST and the goal of at most
-300 rerouted nets (112; 597 in run 22), and every own check passes
-(`runs/r15_pick_limit.rst`, section 7). `flow/limit_route.tcl` now holds
-the patches too; that script has not yet been run to a sign-off, and
-`signoff run --release` was not run for release 1.2.
+Release 1.2 is **not signed off**: its ECO sign-off passes, but the
+clean-checkout `make signoff` and `signoff run --release` of this commit
+were not run. Run 25 (`make limit` with the routing script of commit
+f6c2f0f, on a copy of run 24's clean build) ends the ECO's sign-off in
+`SIGNOFF PASS srp_limit: 31 passed`: equivalence with the patched
+synthesis, the frozen layout (43 cells added, 3 removed, 0 moved, 0
+resized), routing and the kit's DRC deck clean, LVS, slack in every mode
+and corner (setup +0.036 ns, hold +0.051 ns), electrical limits,
+gate-level simulation with memory BIST, and 111 rerouted nets against
+the goal of at most 300 (597 in run 22). Run 24, `make signoff` from a
+clean clone of commit e4b89cf with an empty home, had ended release
+1.1's configuration in `SIGNOFF PASS srp: 30 passed` and the ECO's in
+`SIGNOFF FAIL srp_limit: 28 passed; failed: routing, drc` (14 Metal2
+spacing violations, 13 of the deck's rule M2.b), every own check
+passing: its routing session held each net's segments and vias but not
+its patches (`RECT` in DEF), and routed new wires next to them. Commit
+f6c2f0f holds the patches too (`runs/r15_pick_limit.rst`, sections 7
+and 8).
 
 Release 1.1 (commit 43db474, run 19, `runs/r13_clock.rst`) signed off
 with every check passing, utilization included, and run 20, `make signoff`
@@ -66,7 +68,7 @@ given in `runs/r12_power.rst`.
 |---|---|---|---|
 | throughput | at most 4,576 cycles a slice | 4,576 | `signoff` bench, `FIGURE slice_cycles` |
 | result latency | at most 4,740 cycles at four columns | 2,638 workload, 4,422 with four picks a valley; 3,612, 2,757 and 1,887 at pick limits 3, 2 and 1 | bench `latency_cycles`, `four_pick_latency_cycles`, `doc/verification.rst` |
-| main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup +0.016 ns (run 24: +0.036, as release 1.1), every mode and corner | `signoff` slack |
+| main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup +0.016 ns (runs 24 and 25: +0.036, as release 1.1), every mode and corner | `signoff` slack |
 | hold | no violation at any corner | +0.051 ns worst (fast corner) | `signoff` slack |
 | slew, load, fanout | Liberty and SDC limits | no violation | `signoff` electrical |
 | clock-pin slew | at most 150 ps at typical | 83 ps | `signoff` clocks |
@@ -81,7 +83,7 @@ given in `runs/r12_power.rst`.
 | memory BIST | passes on all ten macros in the final netlist | passes; planted faults reported on the right macro | `signoff` gatesim |
 | mutants, coverage | signoff bars | 100% all, 80% control; 99.7% lines, 98.6% branches | `signoff` mutants, coverage |
 | scan, four-state | every chain shifts; no unknown output after reset | 8 chains, 5,602 flops; 0 unknown | own checks |
-| ECO size | goals of `signoff/srp_limit.toml` | 43 cells added, 0 moved, 0 resized, 3 removed; 597 nets rerouted against at most 300 (run 24: 112) | `signoff` frozen, goals |
+| ECO size | goals of `signoff/srp_limit.toml` | 43 cells added, 0 moved, 0 resized, 3 removed; 597 nets rerouted against at most 300 (run 24: 112; run 25: 111) | `signoff` frozen, goals |
 
 The die-area goal was locked at the RTL freeze from the cell area of the
 first full pass. The lane was changed after the freeze to cut the
