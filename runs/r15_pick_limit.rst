@@ -299,13 +299,25 @@ Setup slack is +0.036 ns and hold slack +0.051 ns (sign-off's slack);
 the flow's own extraction gives setup +0.036, +2.426 and +3.218 ns and
 hold +0.226, +0.108 and +0.051 ns at the slow, typical and fast corners,
 as in run 23. The picture of the block in ``srp_limit.png`` is run 25's.
+The project's own checks on run 25's database (``make own-checks`` with
+its results and sign-off folder, after the sign-off) all passed::
+
+    PASS scan chains: 8 chains, 5602 flops
+    PASS scan shift: 8 chains, 1043 cycles at 40 ns
+    PASS xprop: 28549 output samples, 0 unknown, 42 words
+    PASS xprop: 28549 output samples, 0 unknown, 42 words
+    PASS clock tree slow: clk insertion 2.410 ns skew 0.538 ns, ring_clk insertion 0.505 ns skew 0.023 ns, macro lead 0.089 ns; wires extracted (slow_1p08V_125C.spef)
+    PASS clock tree typ: clk insertion 1.570 ns skew 0.355 ns, ring_clk insertion 0.328 ns skew 0.020 ns, macro lead 0.056 ns; wires extracted (typ_1p20V_25C.spef)
+    PASS clock tree fast: clk insertion 1.109 ns skew 0.275 ns, ring_clk insertion 0.229 ns skew 0.018 ns, macro lead 0.038 ns; wires extracted (fast_1p32V_m40C.spef)
+    PASS utilization: 51.55%, target 52.0 +- 1.0, 6_final.odb
+    PASS power ratios: standard cells 41.447 mW at full load, ingest_only 41.0%, search_only 70.9%, idle 12.0%
+    PASS current density: worst Metal5 0.8767 mA/um at 1.25 times load, 62.6% of 70% of the LEF limit
 
 9 Not checked
 =============
 
 The patch script's comparison rests on random simulation; the proof is
-sign-off's ``equiv``. The project's own checks are not recorded here
-for run 25's database (they were started after its sign-off); on run
-24's database every one passed. The clean-checkout
+sign-off's ``equiv``. The hand-off views (``make views``) were not
+written from run 25's database, so their read-back was not run on it. The clean-checkout
 ``make signoff`` of commit f6c2f0f or later, and ``signoff run
 --release`` on either configuration, were not run for release 1.2.

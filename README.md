@@ -37,7 +37,8 @@ synthesis, the frozen layout (43 cells added, 3 removed, 0 moved, 0
 resized), routing and the kit's DRC deck clean, LVS, slack in every mode
 and corner (setup +0.036 ns, hold +0.051 ns), electrical limits,
 gate-level simulation with memory BIST, and 111 rerouted nets against
-the goal of at most 300 (597 in run 22). Run 24, `make signoff` from a
+the goal of at most 300 (597 in run 22); every own check passes on its
+database. Run 24, `make signoff` from a
 clean clone of commit e4b89cf with an empty home, had ended release
 1.1's configuration in `SIGNOFF PASS srp: 30 passed` and the ECO's in
 `SIGNOFF FAIL srp_limit: 28 passed; failed: routing, drc` (14 Metal2
