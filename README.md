@@ -58,14 +58,15 @@ tree a structure with margin of its own (specification, section 7).
 
 ## Targets and results
 
-The figures come from run 22 on the ECO's database, with sign-off's
+The figures come from run 22 (commit 513b774) on the ECO's database, and
+from runs 24 (commit e4b89cf) and 25 (commit f6c2f0f) where they are named, with sign-off's
 parasitics (`runs/r15_pick_limit.rst`), except where release 1.1 is named.
 Power figures rest on the kit's typical cell models with sign-off's typical
 parasitics; macro power comes from the SRAM's Liberty model and is an
 estimate. The power of the four windows at the typical and slow corners is
 given in `runs/r12_power.rst`.
 
-| target | specification | measured (run 22) | source |
+| target | specification | measured (run 22, commit 513b774) | source |
 |---|---|---|---|
 | throughput | at most 4,576 cycles a slice | 4,576 | `signoff` bench, `FIGURE slice_cycles` |
 | result latency | at most 4,740 cycles at four columns | 2,638 workload, 4,422 with four picks a valley; 3,612, 2,757 and 1,887 at pick limits 3, 2 and 1 | bench `latency_cycles`, `four_pick_latency_cycles`, `doc/verification.rst` |
