@@ -135,3 +135,12 @@ netlist, the ``ring`` run with the setup swept across the search start
 control output (PL-4), and ``frozen`` passed with the removed gates listed
 (PL-5). PL-3 has no test, since a torn word needs an asynchronous reset
 inside a clock edge.
+
+Run 26, the clean-checkout ``make signoff`` of release 1.2, ran these
+tests again: ``bench``, ``gatesim`` (memory BIST on all ten macros in the
+ECO's final netlist included), ``mutants`` and ``coverage`` passed on the
+patched RTL and netlists, and sign-off of both configurations passed, with
+the release bars as well. The own four-state run found no unknown output
+after reset on the patched RTL and on the ECO's netlist. No finding of
+section 2 or of the pick-limit review is open in release 1.2; PL-3 still
+has no test.

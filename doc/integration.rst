@@ -118,11 +118,18 @@ clock latency and have no hold check.
 
 .. include:: tables/budgets.inc
 
-The read-back of run 9 timed the netlist with the hand-off SDC of each mode.
-At the slow corner it gave the same worst setup and hold slack as sign-off
-in every mode. At the typical and fast corners setup read 8 to 11 ps less
-than sign-off, which picks the reference pins of each corner anew, while
-the hand-off SDC keeps those of the slow corner.
+The read-back of run 26 timed the final netlist of release 1.2 with its
+extracted parasitics and the hand-off SDC of each mode. At the slow corner
+it gave the same worst setup slack as sign-off, +0.036 ns in ``func`` and
+``mbist``. At the fast corner the worst hold slack read +0.030 ns in
+every mode, from ``in_data[18]`` to
+``u_ingest.beat_data[12]``, where sign-off's worst hold slack in any mode
+is +0.051 ns: sign-off picks the reference pins of each corner anew
+(``u_search.word_data[9]`` for ``in_data`` at the fast corner), while the
+hand-off SDC keeps those of the slow corner, so the input budgets count
+from another clock arrival. A top level that times the block with the
+hand-off SDC at the fast corner should expect the input ports' hold slack
+of the read-back.
 
 6 Power
 =======
@@ -225,8 +232,8 @@ bits     field          meaning
 After a passing test on an idle block the status word reads 0x0000000b
 (``setup_valid``, ``running`` and ``bist_done``), as in the bench figures
 of section 7. Memory BIST passed on all
-ten macros in the final netlist of run 9 in sign-off's gate-level
-simulation.
+ten macros in the final netlist of run 26 (release 1.2) in sign-off's
+gate-level simulation.
 
 10 Scan
 =======
@@ -244,5 +251,6 @@ bypasses the reset synchronizers, and low in functional operation.
 test enable, and ``scan_en`` low selects capture. One load takes as many
 cycles as the longest chain. The ``shift`` mode times both clocks at 40 ns
 with ``scan_en`` free, so capture cycles at the shift clock are timed as
-well. The own scan check of run 9 shifted 256 bits through every chain of
-the routed netlist at 40 ns without an error.
+well. The own scan check of run 26 shifted 256 bits through every chain of
+the routed netlist of release 1.2 at 40 ns without an error (1,043
+cycles).

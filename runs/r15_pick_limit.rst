@@ -1,11 +1,11 @@
 .. ------------------------------------------------------------------
 .. r15_pick_limit.rst
-.. Runs 20 to 25: the pick-limit ECO on release 1.1
+.. Runs 20 to 26: the pick-limit ECO on release 1.1
 .. ------------------------------------------------------------------
 
-===============================================
-Runs 20 to 25: the pick-limit ECO on release 1.1
-===============================================
+================================================
+Runs 20 to 26: the pick-limit ECO on release 1.1
+================================================
 
 1 Starting point
 ================
@@ -79,14 +79,14 @@ leaf net of the nearest register of its own clock, below the fanout limit
 of eight, and joins the nearest chain of its clock between two flops, so
 that no chain end moves. The ECO's log gives the leaves and chain places.
 
-=====================================  ==========================================  =====  =========
-flop                                   clock leaf                                  sinks  chain
-=====================================  ==========================================  =====  =========
-``u_ring.u_bridge.setup_pick_limit``   ``clknet_2_1__leaf_u_ring.u_bridge.setup_clk``  6, 7   5
-``u_ring.u_node.held_pick_limit``      ``clknet_5_19__leaf_ring_clk``              5, 6   7
-``u_ring.u_node.pending_data_q[18:17]``  ``clknet_5_18__leaf_ring_clk``            5, 6   7
-``u_search.pick_limit_q``              ``clknet_5_20__leaf_...clk_regs``           7, 8   5
-=====================================  ==========================================  =====  =========
+=======================================  ==============================================  =====  =====
+flop                                     clock leaf                                      sinks  chain
+=======================================  ==============================================  =====  =====
+``u_ring.u_bridge.setup_pick_limit``     ``clknet_2_1__leaf_u_ring.u_bridge.setup_clk``  6, 7   5
+``u_ring.u_node.held_pick_limit``        ``clknet_5_19__leaf_ring_clk``                  5, 6   7
+``u_ring.u_node.pending_data_q[18:17]``  ``clknet_5_18__leaf_ring_clk``                  5, 6   7
+``u_search.pick_limit_q``                ``clknet_5_20__leaf_...clk_regs``               7, 8   5
+=======================================  ==============================================  =====  =====
 
 Chains 5 and 7 grow by four flops each, to 8 chains and 5,602 flops. In
 all, run 22 added 43 cells (8 flops, 34 gates and the fanout buffer).
@@ -218,7 +218,7 @@ count is 110 routed nets. Cells moved and cells resized are 0, and 43
 cells were added, within their goals.
 
 7 Sign-off of runs 23 and 24
-===========================
+============================
 
 Run 23 is the full sign-off of the ECO's database made by commit 7d0375a
 with the finish script of commit e4b89cf, on a copy of run 20's build
@@ -313,11 +313,79 @@ its results and sign-off folder, after the sign-off) all passed::
     PASS power ratios: standard cells 41.447 mW at full load, ingest_only 41.0%, search_only 70.9%, idle 12.0%
     PASS current density: worst Metal5 0.8767 mA/um at 1.25 times load, 62.6% of 70% of the LEF limit
 
-9 Not checked
-=============
+9 Run 26: the clean-checkout run of release 1.2
+===============================================
+
+Run 26 was ``make signoff`` from a clean clone of commit 8fa5620 (the
+routing script of commit f6c2f0f; later commits change documents and
+records only), with an empty home folder, from 17:09 to 20:14 (185
+minutes, 8 threads for the flow). It rebuilt release 1.1's database, the
+ECO on it and the hand-off views from the ECO's database, and ran both
+sign-off configurations side by side (``-j 7`` each), the ECO's with
+``--record``::
+
+    SIGNOFF PASS srp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS srp_limit: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO's ``goals`` gave cells_added 43, cells_moved 0 and nets_rerouted
+111 (at most 300), its ``routing`` 0 violations and its ``drc`` 3 of 3
+items. Setup slack is +0.036 ns (0.035964) and hold slack +0.051 ns in
+both configurations. The recorded figures differ from run 24's in one
+line of ``runs/signoff.csv``: the ECO's setup slack, 0.035964 against
+0.035969 ns. The ECO's final DEF is byte for byte that of run 25, made
+from run 24's build, so the picture in ``srp_limit.png`` is run 26's as
+well. The own checks on the ECO's database and the read-back of the views
+printed::
+
+    PASS lef: 191 signal pins on their edges, 5 taps per rail on TopMetal1, obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1, nothing on TopMetal2 TopVia2, 2596.80 x 1632.96 um
+    PASS scan chains: 8 chains, 5602 flops
+    PASS scan shift: 8 chains, 1043 cycles at 40 ns
+    PASS xprop: 28549 output samples, 0 unknown, 42 words
+    PASS xprop: 28549 output samples, 0 unknown, 42 words
+    PASS clock tree slow: clk insertion 2.410 ns skew 0.538 ns, ring_clk insertion 0.505 ns skew 0.023 ns, macro lead 0.089 ns; wires extracted (slow_1p08V_125C.spef)
+    PASS clock tree typ: clk insertion 1.570 ns skew 0.355 ns, ring_clk insertion 0.328 ns skew 0.020 ns, macro lead 0.056 ns; wires extracted (typ_1p20V_25C.spef)
+    PASS clock tree fast: clk insertion 1.109 ns skew 0.275 ns, ring_clk insertion 0.229 ns skew 0.018 ns, macro lead 0.038 ns; wires extracted (fast_1p32V_m40C.spef)
+    PASS utilization: 51.55%, target 52.0 +- 1.0, 6_final.odb
+    PASS power ratios: standard cells 41.447 mW at full load, ingest_only 41.0%, search_only 70.9%, idle 12.0%
+    PASS current density: worst Metal5 0.8767 mA/um at 1.25 times load, 62.6% of 70% of the LEF limit
+    PASS read-views: 12 logs with every section and no message
+
+The read-back timed the final netlist with the hand-off SDC of each mode
+and gave setup +0.036 ns at the slow corner in ``func`` and ``mbist``,
+and hold +0.030 ns at the fast corner in every mode, from ``in_data[18]``
+to ``u_ingest.beat_data[12]``. Sign-off's worst hold slack is +0.051 ns:
+at the fast corner it counts the input budgets from the reference pin
+nearest the mean clock arrival of that corner
+(``u_search.word_data[9]$_DFFE_PN0P_/CLK``), while the hand-off SDC keeps
+the slow corner's (``u_search.region_mask_q[0][75]$_SDFFCE_PN0P_/CLK``).
+The same +0.030 ns was read back in runs 20, 24 and 25.
+
+Then, on the same build and checkout, with the figures that ``make
+signoff`` had just recorded, ``signoff run signoff/srp.toml --release -j
+7 --out build/signoff-release`` and ``signoff run signoff/srp_limit.toml
+--release -j 7 --out build/signoff-release-limit`` ran side by side, from
+20:14 to 20:40 and to 20:51::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS srp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  frozen       7 of 7 items passed, 134 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS srp_limit: 31 passed; not applicable: rebuilt, levels, faults
+
+The hand-off views of release 1.2 are those of run 26, and the figure
+tables of the integration notes (``doc/tables``) were written from run
+26's views, sign-off folder and own checks (``flow/view_tables.py --run
+26``). They equal run 22's except the clock insertion at the slow corner
+(2.410 against 2.409 ns), the typical skew (0.355 against 0.354 ns), the
+fast ``ring_clk`` insertion (0.229 against 0.230 ns) and the reference pin
+of the ``clk`` budgets.
+
+10 Not checked
+==============
 
 The patch script's comparison rests on random simulation; the proof is
-sign-off's ``equiv``. The hand-off views (``make views``) were not
-written from run 25's database, so their read-back was not run on it. The clean-checkout
-``make signoff`` of commit f6c2f0f or later, and ``signoff run
---release`` on either configuration, were not run for release 1.2.
+sign-off's ``equiv``. The hand-off views were not written from run 25's
+database; run 26's ECO database, from which they were written, has the
+same DEF.

@@ -66,7 +66,7 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
                  frozen, fanout
                  and a goal
 22   513b774     ECO on run 20,      +0.016    0.00       +0.051    0         0      44,775 cells, 774,284 um2,        ``r15_pick_limit.rst``
-     (1.2)       SIGNOFF OPEN                                                        51.55%, 43 cells added,
+                 SIGNOFF OPEN                                                        51.55%, 43 cells added,
                  (goal of rerouted                                                   597 nets rerouted
                  nets), every own
                  check passed
@@ -82,6 +82,11 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
 25   f6c2f0f     ECO on run 24,      +0.036    0.00       +0.051    0         0      43 cells added, 3 removed,        ``r15_pick_limit.rst``
                  SIGNOFF PASS                                                        111 nets rerouted
                  srp_limit
+26   8fa5620     release 1.1 and     +0.036    0.00       +0.051    0         0      44,775 cells, 774,284 um2,        ``r15_pick_limit.rst``
+     (1.2)       ECO SIGNOFF PASS,                                                   51.55%, 43 cells added,
+                 release bars and                                                    111 nets rerouted
+                 every own check
+                 passed
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with
@@ -98,5 +103,7 @@ sign-off's, except run 21's, which are the flow's own extraction. Run 23
 is the ECO of commit 7d0375a with the finish script of commit e4b89cf on
 a copy of run 20's build, run 24 ``make signoff`` from a clean checkout
 of commit e4b89cf, run 25 ``make limit`` with the routing script of
-commit f6c2f0f on a copy of run 24's build; their DRC count is the kit
-deck's on the ECO's database, and their timing the ECO sign-off's.
+commit f6c2f0f on a copy of run 24's build, run 26 ``make signoff`` from
+a clean checkout of commit 8fa5620 with ``signoff run --release`` on
+both configurations; their DRC count is the kit deck's on the ECO's
+database, and their timing the ECO sign-off's.

@@ -47,7 +47,7 @@ srp_limit,hold_slack_ns,0.051222
 srp_limit,max_delays_ns,48.333
 srp_limit,period_ns,8.333
 srp_limit,power_mw,107.809
-srp_limit,setup_slack_ns,0.035969
+srp_limit,setup_slack_ns,0.035964
 srp_limit,synth_cells,38237
 srp_limit,timed_endpoints,45479
 srp_limit,wire_length_um,2.70492e+06

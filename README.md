@@ -8,7 +8,7 @@ mutual-information gain. It is one flat hardened block in IHP SG13G2, clocked
 at 120 MHz at the slow corner, with eight two-port lane SRAMs and two
 single-port stores.
 
-![Routed srp block of run 25: eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1; the 43 cells of the pick-limit ECO are ringed in red](runs/srp_limit.png)
+![Routed srp block of run 26 (release 1.2; its DEF is that of run 25): eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1; the 43 cells of the pick-limit ECO are ringed in red](runs/srp_limit.png)
 
 This is release 1.2 of `srp`. It adds a per-valley pick limit to the
 setup word (bits 18:17, `pick_limit`; interface specification, section
@@ -28,25 +28,31 @@ sign-off configuration, `signoff/srp_limit.toml`, with the same limits, a
 `[frozen]` table and its own goals. The run record is
 `runs/r15_pick_limit.rst`.
 
-Release 1.2 is **not signed off**: its ECO sign-off passes, but the
-clean-checkout `make signoff` and `signoff run --release` of this commit
-were not run. Run 25 (`make limit` with the routing script of commit
-f6c2f0f, on a copy of run 24's clean build) ends the ECO's sign-off in
-`SIGNOFF PASS srp_limit: 31 passed`: equivalence with the patched
-synthesis, the frozen layout (43 cells added, 3 removed, 0 moved, 0
-resized), routing and the kit's DRC deck clean, LVS, slack in every mode
-and corner (setup +0.036 ns, hold +0.051 ns), electrical limits,
-gate-level simulation with memory BIST, and 111 rerouted nets against
-the goal of at most 300 (597 in run 22); every own check passes on its
-database. Run 24, `make signoff` from a
-clean clone of commit e4b89cf with an empty home, had ended release
-1.1's configuration in `SIGNOFF PASS srp: 30 passed` and the ECO's in
-`SIGNOFF FAIL srp_limit: 28 passed; failed: routing, drc` (14 Metal2
-spacing violations, 13 of the deck's rule M2.b), every own check
-passing: its routing session held each net's segments and vias but not
-its patches (`RECT` in DEF), and routed new wires next to them. Commit
-f6c2f0f holds the patches too (`runs/r15_pick_limit.rst`, sections 7
-and 8).
+Release 1.2 is **signed off**. Run 26, `make signoff` from a clean clone
+of commit 8fa5620 with an empty home (185 minutes), rebuilt release 1.1's
+database, the ECO on it and the hand-off views from the ECO's database,
+and gave `SIGNOFF PASS srp: 30 passed` for release 1.1's configuration and
+`SIGNOFF PASS srp_limit: 30 passed` for the ECO's (its figures recorded in
+`runs/signoff.csv`); every own check passed on the ECO's database, the
+read-back of the views included. On the same build, `signoff run
+--release` then gave `SIGNOFF PASS srp: 30 passed` and `SIGNOFF PASS
+srp_limit: 31 passed`, with `record` passing against that file in both.
+The ECO's sign-off covers equivalence with the patched synthesis, the
+frozen layout (43 cells added, 3 removed, 0 moved, 0 resized), routing
+and the kit's DRC deck clean, LVS, slack in every mode and corner (setup
++0.036 ns, hold +0.051 ns), electrical limits, gate-level simulation with
+memory BIST, and 111 rerouted nets against the goal of at most 300. The
+release commit differs from commit 8fa5620 in documents and records only
+(`runs/r15_pick_limit.rst`, section 9).
+
+The way there: run 22 routed the changed nets on the whole database and
+rerouted 597 nets. Run 24, `make signoff` from a clean clone of commit
+e4b89cf, ended the ECO's configuration in `SIGNOFF FAIL srp_limit: 28
+passed; failed: routing, drc` (14 Metal2 spacing violations, 13 of the
+deck's rule M2.b): its routing session held each net's segments and vias
+but not its patches (`RECT` in DEF), and routed new wires next to them.
+Commit f6c2f0f holds the patches too, and run 25 on a copy of run 24's
+build passed (`runs/r15_pick_limit.rst`, sections 7 and 8).
 
 Release 1.1 (commit 43db474, run 19, `runs/r13_clock.rst`) signed off
 with every check passing, utilization included, and run 20, `make signoff`
@@ -58,19 +64,20 @@ tree a structure with margin of its own (specification, section 7).
 
 ## Targets and results
 
-The figures come from run 22 (commit 513b774) on the ECO's database, and
-from runs 24 (commit e4b89cf) and 25 (commit f6c2f0f) where they are named, with sign-off's
-parasitics (`runs/r15_pick_limit.rst`), except where release 1.1 is named.
+The figures come from run 26 (`make signoff` from a clean clone of commit
+8fa5620, with `signoff run --release` on both configurations) on the
+ECO's database, with sign-off's parasitics (`runs/r15_pick_limit.rst`,
+section 9), except where release 1.1 or another run is named.
 Power figures rest on the kit's typical cell models with sign-off's typical
 parasitics; macro power comes from the SRAM's Liberty model and is an
 estimate. The power of the four windows at the typical and slow corners is
 given in `runs/r12_power.rst`.
 
-| target | specification | measured (run 22, commit 513b774) | source |
+| target | specification | measured (run 26, commit 8fa5620) | source |
 |---|---|---|---|
 | throughput | at most 4,576 cycles a slice | 4,576 | `signoff` bench, `FIGURE slice_cycles` |
 | result latency | at most 4,740 cycles at four columns | 2,638 workload, 4,422 with four picks a valley; 3,612, 2,757 and 1,887 at pick limits 3, 2 and 1 | bench `latency_cycles`, `four_pick_latency_cycles`, `doc/verification.rst` |
-| main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup +0.016 ns (runs 24 and 25: +0.036, as release 1.1), every mode and corner | `signoff` slack |
+| main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup +0.036 ns, as release 1.1 (run 22: +0.016), every mode and corner | `signoff` slack |
 | hold | no violation at any corner | +0.051 ns worst (fast corner) | `signoff` slack |
 | slew, load, fanout | Liberty and SDC limits | no violation | `signoff` electrical |
 | clock-pin slew | at most 150 ps at typical | 83 ps | `signoff` clocks |
@@ -78,14 +85,14 @@ given in `runs/r12_power.rst`.
 | utilization | 52% | 51.55% | own check `utilization` |
 | outline | rectangle 1.6:1 | die 2,596.80 x 1,632.96 um, 4,240,470 um2 (locked goal 4,240,000 to 4,283,000), as release 1.1 | `signoff` goals, frozen |
 | pin sides and layers | stream west, offset and ring east, test south; Metal1 to TopMetal1 | as release 1.1 | `signoff` frozen, abstract LEF check |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | slow 2.409 / 0.538 ns, typical 1.570 / 0.354, fast 1.109 / 0.275 | own check `clock-tree` |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | slow 2.410 / 0.538 ns, typical 1.570 / 0.355, fast 1.109 / 0.275 | own check `clock-tree` |
 | power ratios | idle 15%, ingest 45%, search 85% | idle 12.0%, ingest 41.0%, search 70.9% of 41.45 mW | own check `power-ratios` |
 | static IR drop | 2% at 1.25 times full load | 0.88% at full load | `signoff` ir |
 | current density | under 70% of the LEF DC limit at 1.25 times load | worst Metal5 0.877 mA/um, 62.6% of that bound | own check `current-density` |
 | memory BIST | passes on all ten macros in the final netlist | passes; planted faults reported on the right macro | `signoff` gatesim |
 | mutants, coverage | signoff bars | 100% all, 80% control; 99.7% lines, 98.6% branches | `signoff` mutants, coverage |
 | scan, four-state | every chain shifts; no unknown output after reset | 8 chains, 5,602 flops; 0 unknown | own checks |
-| ECO size | goals of `signoff/srp_limit.toml` | 43 cells added, 0 moved, 0 resized, 3 removed; 597 nets rerouted against at most 300 (run 24: 112; run 25: 111) | `signoff` frozen, goals |
+| ECO size | goals of `signoff/srp_limit.toml` | 43 cells added, 0 moved, 0 resized, 3 removed; 111 nets rerouted against at most 300 (run 22: 597) | `signoff` frozen, goals |
 
 The die-area goal was locked at the RTL freeze from the cell area of the
 first full pass. The lane was changed after the freeze to cut the
@@ -150,7 +157,9 @@ took 108 minutes on 8 threads to release 1.1's database (commit 48ac651),
 beside other runs, and `make limit`
 about 20 more in runs 21 and 22 (commits bbab8dd and 513b774). Run 24,
 the whole of `make signoff` from a clean clone of commit e4b89cf, took
-177 minutes. Each own check is shown to reject a bad
+177 minutes, and run 26, of commit 8fa5620, 185; `signoff run --release`
+then took 26 minutes on release 1.1's configuration and 37 on the ECO's,
+side by side at `-j 7` each. Each own check is shown to reject a bad
 input with `make own-rejects`.
 
 Other targets are `make synth`, `make floorplan`, `make place`,
