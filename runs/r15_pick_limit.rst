@@ -389,3 +389,12 @@ The patch script's comparison rests on random simulation; the proof is
 sign-off's ``equiv``. The hand-off views were not written from run 25's
 database; run 26's ECO database, from which they were written, has the
 same DEF.
+
+Sign-off's ``rtl`` check, which compares the RTL with the netlist, notes
+in run 26 that it is not a full proof in either configuration: 3 of its
+19,729 (release 1.1) and 19,753 (ECO) compare points,
+``u_search.region_mask_q[0][31]``, ``[62]`` and ``[93]``, rest on 20,000
+random cycles. The same three points were noted in run 17
+(``r11_release.rst``). Whether the ECO's new gates lie in their fan-in was
+not read. The ECO's final netlist against the patched synthesis is
+``equiv``'s comparison, which passed.
