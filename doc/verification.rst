@@ -261,19 +261,21 @@ leaves 1,723 cycles for its 28 scored picks, about 61.5 a pick, because most
 of them are first picks of 31 candidates. The four-pick latency stays 318
 cycles inside the bound of 4,740.
 
-2.2 Pick-limit change
----------------------
+2.2 Pick limit
+--------------
 
-The change was checked on the release 1.1 sources with the RTL, model and
-bench patches of the change applied, with the commands
+The pick limit is checked by the bench of section 1.4 with the commands
 
 ::
 
-    signoff run signoff/srp_limit.toml --only design,bench -j 4
-    signoff run signoff/srp_limit.toml --only mutants,coverage -j 4
+    signoff run signoff/srp.toml --only design,bench -j 4
+    signoff run signoff/srp.toml --only mutants,coverage -j 4
 
-The figures are given in the table below. The run time is the sum of the
-simulation wall times in the run logs.
+The figures in the table below are release 1.2's, measured with the same
+four checks on its RTL, model and bench, which are those of this block. Run
+26, the sign-off of release 1.2, passed these checks again and recorded the
+same ``slice_cycles``, ``latency_cycles`` and ``four_pick_latency_cycles``.
+The run time is the sum of the simulation wall times in the run logs.
 
 ==================================  ===============  ================
 figure                              measured         limit
@@ -291,13 +293,11 @@ branch coverage                     98.6%            at least 90%
 
 The surviving mutants are 91, 100, 103 and 108 of section 3. The limited
 slices of the ``four_picks`` run take 3,612, 2,757 and 1,887 cycles at limits
-3, 2 and 1, and 4,422 at a written 0. The release 1.1 bench fails 10 of its
-12 runs on the changed RTL, because it fills bits 31:17 of every setup word
-with random data, so the engine reads a random ``pick_limit`` from them.
+3, 2 and 1, and 4,422 at a written 0.
 
-The new checks were seen to fail on altered copies of the search controller,
-which are listed in the table below. Only the first alteration was run
-through sign-off. The others were run in a Verilator build of the same
+The pick-limit checks were seen to fail on altered copies of the search
+controller, which are listed in the table below. Only the first alteration
+was run through sign-off. The others were run in a Verilator build of the same
 sources at ``-O0``. Every alteration was removed afterwards.
 
 =================================  ========================  ==============================================

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Splice the wiring of re-routed nets into a patched DEF.
 
-limit_route.tcl routes the changed nets of the pick-limit patch in a
+held_route.tcl routes the changed nets of an ECO patch in a
 session in which every other net is special. This script takes the
 patched DEF (all other nets with the wires they had), and from the
 routed DEF the vias, the components (diodes added by antenna repair)

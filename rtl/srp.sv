@@ -87,6 +87,7 @@ module srp (
 
     // ring
     logic [15:0]  setup_threshold;
+    logic [1:0]   setup_pick_limit;
     logic         setup_valid;
     logic         setup_landed;
     logic         bist_request;
@@ -268,6 +269,7 @@ module srp (
         .start              (search_start),
         .store_select       (search_select),
         .threshold          (setup_threshold),
+        .pick_limit         (setup_pick_limit),
         .busy               (search_busy),
         .done               (search_done),
         .store_read_en      (search_read_en),
@@ -309,11 +311,12 @@ module srp (
         .ring_capture    (ring_capture),
         .ring_update     (ring_update),
         .ring_out        (ring_out),
-        .setup_threshold (setup_threshold),
-        .setup_valid     (setup_valid),
-        .setup_landed    (setup_landed),
-        .bist_request    (bist_request),
-        .status          (status)
+        .setup_threshold  (setup_threshold),
+        .setup_pick_limit (setup_pick_limit),
+        .setup_valid      (setup_valid),
+        .setup_landed     (setup_landed),
+        .bist_request     (bist_request),
+        .status           (status)
     );
 
     // ------------------------------------------------------------------

@@ -17,6 +17,7 @@ module srp_ring (
     input  logic        ring_update,
     output logic        ring_out,
     output logic [15:0] setup_threshold,
+    output logic [1:0]  setup_pick_limit,
     output logic        setup_valid,
     output logic        setup_landed,
     output logic        bist_request,
@@ -63,6 +64,7 @@ module srp_ring (
     // ------------------------------------------------------------------
 
     logic [15:0] held_threshold;
+    logic [1:0]  held_pick_limit;
     logic        held_bist_run;
     logic        held_valid;
     logic        setup_request;
@@ -81,8 +83,9 @@ module srp_ring (
         .ring_capture   (ring_capture),
         .ring_update    (ring_update),
         .ring_out       (ring_out),
-        .held_threshold (held_threshold),
-        .held_bist_run  (held_bist_run),
+        .held_threshold  (held_threshold),
+        .held_pick_limit (held_pick_limit),
+        .held_bist_run   (held_bist_run),
         .held_valid     (held_valid),
         .setup_request  (setup_request),
         .setup_ack      (setup_ack),
@@ -101,19 +104,21 @@ module srp_ring (
         .clk_rst_n       (clk_rst_n),
         .link_rst_n      (clk_link_rst_n),
         .scan_en         (scan_en),
-        .held_threshold  (held_threshold),
-        .held_bist_run   (held_bist_run),
-        .held_valid      (held_valid),
-        .setup_request   (setup_request),
-        .setup_ack       (setup_ack),
+        .held_threshold   (held_threshold),
+        .held_pick_limit  (held_pick_limit),
+        .held_bist_run    (held_bist_run),
+        .held_valid       (held_valid),
+        .setup_request    (setup_request),
+        .setup_ack        (setup_ack),
         .status          (status),
         .status_bus      (status_bus),
         .status_request  (status_request),
         .status_ack      (status_ack),
-        .setup_threshold (setup_threshold),
-        .setup_valid     (setup_valid),
-        .setup_landed    (setup_landed),
-        .bist_request    (bist_request)
+        .setup_threshold  (setup_threshold),
+        .setup_pick_limit (setup_pick_limit),
+        .setup_valid      (setup_valid),
+        .setup_landed     (setup_landed),
+        .bist_request     (bist_request)
     );
 
 endmodule

@@ -9,6 +9,7 @@ module srp_ring_bridge (
     input  logic        link_rst_n,
     input  logic        scan_en,
     input  logic [15:0] held_threshold,
+    input  logic [1:0]  held_pick_limit,
     input  logic        held_bist_run,
     input  logic        held_valid,
     input  logic        setup_request,
@@ -18,6 +19,7 @@ module srp_ring_bridge (
     output logic        status_request,
     input  logic        status_ack,
     output logic [15:0] setup_threshold,
+    output logic [1:0]  setup_pick_limit,
     output logic        setup_valid,
     output logic        setup_landed,
     output logic        bist_request
@@ -36,6 +38,7 @@ module srp_ring_bridge (
     logic        landed_q;
     logic        setup_clk;
     logic [15:0] threshold_q;
+    logic [1:0]  pick_limit_q;
     logic        valid_q;
     logic        bist_run_q;
     logic        bist_run_last_q;
@@ -80,12 +83,14 @@ module srp_ring_bridge (
     // active setup
     always_ff @(posedge setup_clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
-            threshold_q <= THRESHOLD_DEFAULT;
-            valid_q     <= 1'b0;
+            threshold_q  <= THRESHOLD_DEFAULT;
+            pick_limit_q <= 2'd0;
+            valid_q      <= 1'b0;
             bist_run_q  <= 1'b0;
         end else begin
-            threshold_q <= held_valid ? held_threshold : THRESHOLD_DEFAULT;
-            valid_q     <= held_valid;
+            threshold_q  <= held_valid ? held_threshold : THRESHOLD_DEFAULT;
+            pick_limit_q <= held_valid ? held_pick_limit : 2'd0;
+            valid_q      <= held_valid;
             bist_run_q  <= held_valid & held_bist_run;
         end
     end
@@ -99,7 +104,8 @@ module srp_ring_bridge (
     end
 
     assign setup_ack       = ack_q;
-    assign setup_threshold = threshold_q;
+    assign setup_threshold  = threshold_q;
+    assign setup_pick_limit = pick_limit_q;
     assign setup_valid     = valid_q;
     assign setup_landed    = landed_q;
     assign bist_request    = bist_run_q & ~bist_run_last_q;

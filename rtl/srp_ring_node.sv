@@ -14,6 +14,7 @@ module srp_ring_node (
     input  logic        ring_update,
     output logic        ring_out,
     output logic [15:0] held_threshold,
+    output logic [1:0]  held_pick_limit,
     output logic        held_bist_run,
     output logic        held_valid,
     output logic        setup_request,
@@ -53,10 +54,11 @@ module srp_ring_node (
     logic        ready_q;
     logic        send_q;
     logic        pending_q;
-    logic [16:0] pending_data_q;
+    logic [18:0] pending_data_q;
     logic        launch_q;
     logic        request_q;
     logic [15:0] threshold_q;
+    logic [1:0]  pick_limit_q;
     logic        bist_run_q;
     logic        valid_q;
 
@@ -114,8 +116,9 @@ module srp_ring_node (
     // since ready_q is low from the reset until the first edge after it.
     always_ff @(posedge ring_clk) begin
         if (write) begin
-            threshold_q <= ring_data[15:0];
-            bist_run_q  <= ring_data[16] & ready_q;
+            threshold_q  <= ring_data[15:0];
+            pick_limit_q <= ring_data[18:17];
+            bist_run_q   <= ring_data[16] & ready_q;
             valid_q     <= 1'b1;
         end else if (clear_q) begin
             bist_run_q  <= 1'b0;
@@ -123,8 +126,9 @@ module srp_ring_node (
         end else if (!ready_q) begin
             bist_run_q  <= 1'b0;
         end else if (start && pending_q) begin
-            threshold_q <= pending_data_q[15:0];
-            bist_run_q  <= pending_data_q[16];
+            threshold_q  <= pending_data_q[15:0];
+            pick_limit_q <= pending_data_q[18:17];
+            bist_run_q   <= pending_data_q[16];
             valid_q     <= 1'b1;
         end else if (start && bist_acked) begin
             bist_run_q  <= 1'b0;
@@ -134,7 +138,7 @@ module srp_ring_node (
     // update during a transfer
     always_ff @(posedge ring_clk) begin
         if (ring_update && !idle) begin
-            pending_data_q <= ring_data[16:0];
+            pending_data_q <= ring_data[18:0];
         end else if (!ready_q) begin
             pending_data_q[16] <= 1'b0;
         end
@@ -172,7 +176,8 @@ module srp_ring_node (
         end
     end
 
-    assign held_threshold = threshold_q;
+    assign held_threshold  = threshold_q;
+    assign held_pick_limit = pick_limit_q;
     assign held_bist_run  = bist_run_q;
     assign held_valid     = valid_q;
     assign setup_request  = request_q;

@@ -18,6 +18,7 @@ module srp_search #(
     input  logic        store_select,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [15:0] threshold,
+    input  logic [1:0]  pick_limit,
     output logic        busy,
     output logic        done,
 
@@ -37,7 +38,6 @@ module srp_search #(
     // ------------------------------------------------------------------
 
     localparam logic [3:0] LAST_VALLEY = 4'd14;
-    localparam logic [1:0] LAST_PICK   = 2'd3;
     localparam logic [2:0] LAST_PHASE  = 3'd5;
     localparam int         REGIONS     = 4;
 
@@ -120,6 +120,8 @@ module srp_search #(
     logic [3:0]         valley_q;
     logic [1:0]         pick_q;
     logic [15:0]        threshold_q;
+    logic [1:0]         pick_limit_q;
+    logic               last_pick;
     logic [3:0]         tail_q;
     logic               begin_slice;
     logic               word_free;
@@ -144,7 +146,9 @@ module srp_search #(
     assign begin_slice = (state_q == IDLE) && start && !busy_q;
     assign word_free   = !word_valid_q || word_ready;
     assign decide      = (state_q == DECIDE) && word_free;
-    assign split       = decide && best_accept && (pick_q != LAST_PICK);
+    // A limit field of 0 wraps to a last pick of 3, four picks a valley.
+    assign last_pick   = (pick_q == pick_limit_q - 2'd1);
+    assign split       = decide && best_accept && !last_pick;
     assign next_valley = decide && !split && (valley_q != LAST_VALLEY);
 
     // ------------------------------------------------------------------
@@ -521,20 +525,22 @@ module srp_search #(
             valley_q     <= 4'd0;
             pick_q       <= 2'd0;
             threshold_q  <= 16'd0;
+            pick_limit_q <= 2'd0;
             tail_q       <= 4'd0;
             best_clear_q <= 1'b0;
         end else begin
             state_q      <= state_next;
             best_clear_q <= decide;
             if (begin_slice) begin
-                valley_q    <= 4'd0;
-                pick_q      <= 2'd0;
-                threshold_q <= threshold;
+                valley_q     <= 4'd0;
+                pick_q       <= 2'd0;
+                threshold_q  <= threshold;
+                pick_limit_q <= pick_limit;
             end else if (split) begin
-                pick_q      <= pick_q + 2'd1;
+                pick_q       <= pick_q + 2'd1;
             end else if (next_valley) begin
-                valley_q    <= valley_q + 4'd1;
-                pick_q      <= 2'd0;
+                valley_q     <= valley_q + 4'd1;
+                pick_q       <= 2'd0;
             end
             if (last_issue) begin
                 tail_q <= TAIL_CYCLES;
@@ -551,7 +557,7 @@ module srp_search #(
     logic        last_of_valley;
     logic [31:0] word_next;
 
-    assign last_of_valley = !best_accept || (pick_q == LAST_PICK);
+    assign last_of_valley = !best_accept || last_pick;
 
     always_comb begin
         word_next        = 32'd0;

@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------
-# limit_route.tcl
-# Routing of the pick-limit patch's changed nets, every other wire held
+# held_route.tcl
+# Routing of an ECO's changed nets, every other wire held
 # ------------------------------------------------------------------
 
 # The detailed router reruns its first passes over the whole block and
 # reroutes neighbours of the nets it is given (597 nets for 82 changed
-# ones in run 22). Here the patched layout is read from DEF, each net
+# ones in the pick-limit ECO of release 1.2, run 22). Here the patched
+# layout is read from DEF (ECO_STEM_patched.def), each net
 # that keeps its pins becomes a special net whose shapes are special
 # wires, which the routers take as fixed, and only the changed nets are
 # routed. def_splice.py then puts their wiring into the patched DEF.
@@ -14,7 +15,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/6_0_limit_patched.def
+read_def $::env(RESULTS_DIR)/$::env(ECO_STEM)_patched.def
 
 # The global router takes clock nets to their own layers only where
 # the timer knows the clocks
@@ -29,7 +30,7 @@ source $::env(SRP_ROOT)/flow/fastroute.tcl
 
 set block [ord::get_db_block]
 
-set file [open $::env(RESULTS_DIR)/6_0_limit_changed.txt]
+set file [open $::env(RESULTS_DIR)/$::env(ECO_STEM)_changed.txt]
 set changed [dict create]
 foreach name [split [string trim [read $file]] \n] {
   dict set changed $name 1
@@ -39,7 +40,7 @@ close $file
 # Held nets that an earlier round's violations named are released:
 # their wires are taken off and they are routed with the changed nets
 set released [dict create]
-set released_list $::env(RESULTS_DIR)/6_0_limit_released.txt
+set released_list $::env(RESULTS_DIR)/$::env(ECO_STEM)_released.txt
 if {[file exists $released_list]} {
   set file [open $released_list]
   foreach name [split [string trim [read $file]] \n] {
@@ -100,8 +101,8 @@ proc read_patches {def_file} {
   }
   return [list $count $patches]
 }
-lassign [read_patches $::env(RESULTS_DIR)/6_0_limit_patched.def] patch_count patches
-puts "Round $::env(LIMIT_ROUND): $patch_count wire patches in the DEF"
+lassign [read_patches $::env(RESULTS_DIR)/$::env(ECO_STEM)_patched.def] patch_count patches
+puts "Round $::env(ECO_ROUND): $patch_count wire patches in the DEF"
 
 # Each shape of the net's wire becomes a special box of the same size:
 # segments on their layer, vias as the same via at the same origin,
@@ -180,7 +181,7 @@ foreach net [$block getNets] {
   incr held_shapes [hold_net $net]
   incr held
 }
-puts "Round $::env(LIMIT_ROUND): held nets: $held with $held_shapes shapes ($held_patches patches); changed nets: $to_route; released nets: $to_release"
+puts "Round $::env(ECO_ROUND): held nets: $held with $held_shapes shapes ($held_patches patches); changed nets: $to_route; released nets: $to_release"
 if {$to_route != [dict size $changed]} {
   error "[dict size $changed] changed nets listed, $to_route found in the DEF"
 }
@@ -197,7 +198,7 @@ if {$to_release != [dict size $released]} {
 # listed for release, and the next round (a session of its own, from the
 # same DEF) routes it with the changed nets. A second global route in
 # one session lost the pins of released nets (DRT-0218).
-set drc_report $::env(REPORTS_DIR)/6_0_limit_drc.rpt
+set drc_report $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt
 
 # Held nets that the report names, and the count of violations
 proc report_nets {report} {
@@ -230,14 +231,14 @@ proc report_nets {report} {
 global_route -allow_congestion -verbose
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 lassign [report_nets $drc_report] violations held_named
-puts "Routing round $::env(LIMIT_ROUND): $violations violations, [llength $held_named] held nets named"
+puts "Routing round $::env(ECO_ROUND): $violations violations, [llength $held_named] held nets named"
 if {$violations > 0 && [llength $held_named] > 0} {
   set file [open $released_list a]
   foreach name $held_named {
     puts $file $name
   }
   close $file
-  puts "Round $::env(LIMIT_ROUND): [llength $held_named] held nets released for the next round"
+  puts "Round $::env(ECO_ROUND): [llength $held_named] held nets released for the next round"
   exit
 }
 if {$violations > 0} {
@@ -277,9 +278,9 @@ if {[check_antennas]} {
   error "antenna violations remain on the routed nets after $round rounds"
 }
 
-set rerouted_file [open $::env(RESULTS_DIR)/6_0_limit_rerouted.txt w]
+set rerouted_file [open $::env(RESULTS_DIR)/$::env(ECO_STEM)_rerouted.txt w]
 puts $rerouted_file [join [concat [dict keys $changed] [dict keys $released]] \n]
 close $rerouted_file
 puts "Nets routed: [expr {[dict size $changed] + [dict size $released]}], [dict size $changed] changed and [dict size $released] released"
 
-write_def $::env(RESULTS_DIR)/6_0_limit_routed.def
+write_def $::env(RESULTS_DIR)/$::env(ECO_STEM)_routed.def
