@@ -3,7 +3,9 @@
 # Read one mode's SDC on the placed block and check it
 # ------------------------------------------------------------------
 
-read_db build/flow/results/ihp-sg13g2/srp/base/3_3_place_gp.odb
+if {[ord::get_db_block] eq "NULL"} {
+  read_db build/flow/results/ihp-sg13g2/srp/base/3_3_place_gp.odb
+}
 
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -14,6 +16,23 @@ read_liberty $sram_lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 read_sdc constraints/$::env(SDC_MODE).sdc
 
-# Unconstrained endpoints, unclocked registers, loops and the like
-check_setup -verbose
+# Unconstrained endpoints, loops and the like
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_input_delay -loops -generated_clocks
+
+# Unclocked registers. A spare flop's clock pin is tied low on purpose
+# (specification, section 6.4), so a pin on a tie cell's net is counted
+# apart; any other pin without a clock is a warning, which fails ci-flow.
+set tied 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] > 0} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver ne "" && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    incr tied
+    continue
+  }
+  puts "Warning: unclocked register pin [get_full_name $pin]"
+}
+puts "Register clock pins tied off: $tied"
 puts "Constraints read: $::env(SDC_MODE)"

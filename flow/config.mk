@@ -115,7 +115,9 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Chains are stitched once the cells have places
+# Spare cells are fixed on their grid before the placer runs, and
+# chains are stitched once the cells have places
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(SRP_ROOT)/flow/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRP_ROOT)/flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------

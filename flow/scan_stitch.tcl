@@ -54,6 +54,11 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
     continue
   }
+
+  # spare flops stay out of the chains, with their inputs tied
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $flops $clock]} {
     error "scan flop [$inst getName] is clocked from '$clock'"

@@ -367,7 +367,7 @@ proc scan_loads {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -431,6 +431,123 @@ set clk_lengths [lsort -integer [lrange $lengths 0 6]]
 verdict [expr {[lindex $clk_lengths end] - [lindex $clk_lengths 0] <= 4}] "scan balance" \
   "clk chains of [lindex $clk_lengths 0] to [lindex $clk_lengths end] flops"
 verdict [expr {$chained == $scan_flops}] "scan coverage" "$chained of $scan_flops scan flops on chains"
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Groups of the spare grid (flow/spares.tcl): complete, fixed and kept
+# from repair, inputs on tie cells, outputs open, clear of every macro
+# keep-out, and near enough to any standard-cell row that a fix finds
+# one within reach
+set spare_kinds {nand2_0 nand2_1 nand2_2 nor2_0 nor2_1 inv_0 inv_1 o21ai_0 o21ai_1 a21oi_0 mux2_0 buf_0 flop_0}
+set spare_min_groups 30
+set spare_reach_um   550
+set spare_area_pct   {0.5 2.0}
+
+set groups      [dict create]
+set spare_area  0.0
+set problems    {}
+set keepouts    {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                           [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(\d+)_(.+)$} $name -> group label]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+  set box [$inst getBBox]
+  dict lappend groups $group $label
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend problems "$name is [$inst getPlacementStatus]"
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend problems "$name can be resized or removed"
+  }
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend problems "$name inside a macro keep-out"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend problems "$name/[$mterm getName] not tied"
+      }
+    } elseif {![string match sg13g2_tie* [$master getName]] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      lappend problems "$name/[$mterm getName] drives logic"
+    }
+  }
+}
+dict for {group labels} $groups {
+  foreach kind $spare_kinds {
+    if {[lsearch -exact $labels $kind] < 0} {
+      lappend problems "spare_$group lacks $kind"
+    }
+  }
+}
+
+# Reach: every row is sampled every 50 um, and the nearest group's
+# first cell must lie within the reach, counted east-west plus
+# north-south. The rows beside the clock trunk's blockage are 45 um
+# wide, too narrow for a group, and lie farthest from one.
+set centres {}
+dict for {group labels} $groups {
+  set box [[$block findInst "spare_${group}_[lindex $labels 0]"] getBBox]
+  lappend centres [list [$box xMin] [$box yMin]]
+}
+set worst_reach 0
+set worst_spot  ""
+set step [expr {50 * $dbu}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    set nearest 1e12
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - [$box yMin]))}]
+    }
+    if {$nearest > $worst_reach} {
+      set worst_reach $nearest
+      set worst_spot  "([um $x], [um [$box yMin]])"
+    }
+  }
+}
+
+foreach group [lsort -integer [dict keys $groups]] {
+  set box [[$block findInst "spare_${group}_[lindex [dict get $groups $group] 0]"] getBBox]
+  puts "spare group $group at [um [$box xMin]] [um [$box yMin]]"
+}
+
+set logic_area [expr {$cell_area - $spare_area}]
+set area_pct   [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0}]
+verdict [expr {[dict size $groups] >= $spare_min_groups && [llength $problems] == 0}] "spare groups" \
+  "[dict size $groups] groups, at least $spare_min_groups[expr {[llength $problems] ? ", [lrange $problems 0 4]" : ""}]"
+verdict [expr {$worst_reach <= $spare_reach_um * $dbu}] "spare reach" \
+  "[um $worst_reach] um from the row at $worst_spot to its nearest group, at most $spare_reach_um"
+verdict [expr {$area_pct >= [lindex $spare_area_pct 0] && $area_pct <= [lindex $spare_area_pct 1]}] "spare area" \
+  [format "%.0f um2, %.2f%% of the other standard cells, %s to %s%%" [expr {$spare_area / $dbu / $dbu}] $area_pct {*}$spare_area_pct]
 
 # ------------------------------------------------------------------
 # Verdict

@@ -73,11 +73,19 @@ if {$spef ne ""} {
 # Sinks
 # ------------------------------------------------------------------
 
-# Register clock pins, and every clock pin of every macro
+# Register clock pins, and every clock pin of every macro. A spare
+# flop's clock pin is tied low and counted apart.
 set sinks [dict create]
+set tied  0
 foreach pin [all_registers -clock_pins] {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {$driver ne "" && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    incr tied
+    continue
+  }
   dict set sinks [get_full_name $pin] $pin
 }
+puts "register clock pins tied off: $tied"
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

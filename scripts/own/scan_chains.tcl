@@ -165,9 +165,29 @@ close $report
 # Scan flops off the chains
 # ------------------------------------------------------------------
 
+# A spare flop has its scan enable on a tie cell and stays off the
+# chains (specification, section 6.4); it is counted apart
+proc scan_enable_tied {inst} {
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
+set tied_off   0
 set missing    {}
 foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst] && [scan_enable_tied $inst]} {
+    incr tied_off
+    continue
+  }
   if {[is_scan_flop $inst]} {
     incr scan_flops
     if {![dict exists $on_chain [$inst getName]]} {
@@ -175,7 +195,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan flops: $scan_flops, on chains: [dict size $on_chain]"
+puts "scan flops: $scan_flops, on chains: [dict size $on_chain], spare flops with scan enable tied: $tied_off"
 if {[llength $missing] > 0} {
   puts "FAIL scan chains: [llength $missing] scan flops on no chain ([join [lrange $missing 0 3] {, }])"
   incr failures
