@@ -16,8 +16,9 @@
 # this stage's estimate, while the store macro's clock did not, and the
 # skew reached 0.591 ns with bounds of 0.50 and 0.55 ns; the bounds
 # leave that much of the limit.
-set skew_aim       0.35
-set macro_skew_aim 0.40
+set skew_aim        0.35
+set macro_skew_aim  0.40
+set earliest_margin 0.10
 
 set sinks [sta::all_registers -clock_pins]
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
@@ -68,7 +69,14 @@ foreach sink $sinks {
     set deepest [expr {$late - $chain_delay}]
   }
 }
-puts [format "Deepest register with its delay buffers taken out: %.3f ns" $deepest]
+set earliest 1e9
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name $pin]
+  if {[dict exists $arrival $name]} {
+    set earliest [expr {min($earliest, [dict get $arrival $name])}]
+  }
+}
+puts [format "Deepest register with its delay buffers taken out: %.3f ns, earliest register %.3f ns" $deepest $earliest]
 
 # A chain starts at a delay buffer whose driver is no delay buffer with a
 # single load, and runs down while each buffer drives only the next
@@ -87,7 +95,8 @@ proc single_delay_load {inst_name} {
   return ""
 }
 
-set chains [dict create]
+set chains        [dict create]
+set chain_members [dict create]
 dict for {name buffers} $path_of {
   set chain_list {}
   set current {}
@@ -138,10 +147,44 @@ foreach item [lsort -integer -index 0 $order] {
   set first_input [lindex [get_pins -of_objects [get_cells $head] -filter "direction == input"] 0]
   set last_output [lindex [get_pins -of_objects [get_cells [lindex $members end]] -filter "direction == output"] 0]
   set step [expr {([get_property $last_output arrival_max_rise] - [get_property $first_input arrival_max_rise]) / [llength $members]}]
-  set count [expr {min([llength $members], int(ceil(($late - $deepest) / $step)),
-                      int(floor(($early - ($deepest - $skew_aim)) / $step)),
+  # Setup slack of the paths that the chain's registers launch and of
+  # those that they capture. Each buffer taken out moves step from the
+  # capture side to the launch side, so a chain whose registers launch
+  # the worse paths loses half the difference as well, down to the skew
+  # aim below the deepest register, or to earliest_margin above the
+  # earliest register of the tree where that is lower. The earliest
+  # registers are cells near the root and read about 0.1 ns earlier on
+  # extracted wires than the deepest branch (run 20), hence the margin.
+  set launch  1e9
+  set capture 1e9
+  foreach name [dict get $chains $head] {
+    if {[string match *_CLK $name]} {
+      continue
+    }
+    set register [get_cells -of_objects [get_pins $name]]
+    foreach pin [get_pins -of_objects $register -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set launch [expr {min($launch, $slack)}]
+      }
+    }
+    foreach pin [get_pins -of_objects $register -filter "lib_pin_name == D"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set capture [expr {min($capture, $slack)}]
+      }
+    }
+  }
+  set useful 0
+  if {$launch < 1e8 && $capture < 1e8 && $capture > $launch} {
+    set useful [expr {int(floor(($capture - $launch) / (2 * $step)))}]
+  }
+  set lowest [expr {min($deepest - $skew_aim, $earliest + $earliest_margin)}]
+  set count [expr {min([llength $members], max(int(ceil(($late - $deepest) / $step)), $useful),
+                      int(floor(($early - $lowest) / $step)),
                       int(floor(($early_macro - ($deepest - $macro_skew_aim)) / $step)))}]
-  puts [format "Chain %-18s %2d buffers, flops %.3f to %.3f ns, removes %d" $head [llength $members] $early $late [expr {max($count, 0)}]]
+  puts [format "Chain %-18s %2d buffers, flops %.3f to %.3f ns, launch slack %.3f, capture slack %.3f, removes %d" \
+          $head [llength $members] $early $late [expr {min($launch, 99.0)}] [expr {min($capture, 99.0)}] [expr {max($count, 0)}]]
   if {$count <= 0} {
     continue
   }

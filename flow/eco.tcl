@@ -130,7 +130,41 @@ dict for {net pins} $clock_pins {
 }
 puts "Clock nets buffered: $index"
 
+# The timer counts an antenna diode as a load of its net, and sign-off
+# does not. In run 20 repair_design moved the eight gate loads of a net
+# with one diode behind a new buffer, which cost the worst setup path
+# 0.35 ns. A net that exceeds the fanout limit only by its diodes is
+# kept from repair_design.
+set fanout_limit 8
+set diode_nets   {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads  0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      incr diodes
+    } else {
+      incr loads
+    }
+  }
+  if {$loads <= $fanout_limit && $loads + $diodes > $fanout_limit} {
+    $net setDoNotTouch 1
+    lappend diode_nets $net
+  }
+}
+puts "Nets above the fanout limit only by their diodes, kept from repair_design: [llength $diode_nets]"
+
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 
 # repair_design sizes repeaters on its own Steiner estimate, which put
 # 112 fF on a net that extraction gives 231 fF, so it leaves the misses
@@ -168,7 +202,8 @@ foreach net $buffered {
 }
 puts "Buffered on extracted wires: $buffered"
 
-repair_timing -setup -setup_margin 0.05 -verbose
+# Setup aims 0.20 ns above zero, for the sign-off goal of +0.15 ns
+repair_timing -setup -setup_margin 0.20 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # ------------------------------------------------------------------

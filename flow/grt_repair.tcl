@@ -24,8 +24,11 @@ global_route -end_incremental
 # Setup and hold
 # ------------------------------------------------------------------
 
+# The setup goal at sign-off is +0.15 ns, and setup read within a few
+# tens of picoseconds of this stage at sign-off in run 26, so repair
+# aims 0.20 ns above zero
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.10 -verbose
+repair_timing -setup -setup_margin 0.20 -verbose
 # Hold at two store data pins fell by up to 0.07 ns from global route to
 # sign-off in run 11, so hold is repaired with 0.10 ns in hand
 repair_timing -hold -hold_margin 0.10 -verbose

@@ -276,8 +276,20 @@ while {$removed > 0} {
 source $::env(SRP_ROOT)/flow/clock_fanout.tcl
 detailed_placement
 
+# The chains are trimmed on the tree builder's buffers, the buffers are
+# sized, and the chains are trimmed again, since a small chain buffer
+# that drives a long wire is slower than the strong one it replaced (a
+# chain of 15 above the control registers arrived 0.3 ns late after the
+# first sizing). The second sizing takes the loads that the second trim
+# moved.
 estimate_parasitics -placement
 source $::env(SRP_ROOT)/flow/clock_balance.tcl
+estimate_parasitics -placement
+source $::env(SRP_ROOT)/flow/clock_sizes.tcl
+estimate_parasitics -placement
+source $::env(SRP_ROOT)/flow/clock_balance.tcl
+estimate_parasitics -placement
+source $::env(SRP_ROOT)/flow/clock_sizes.tcl
 
 # ------------------------------------------------------------------
 # Repair

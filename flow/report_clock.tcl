@@ -132,3 +132,45 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   puts [format "macro %-40s clock %6.3f  read registers from %6.3f  %s" [get_full_name $inst] \
           $macro_clock $register_clock [expr {$macro_clock <= $register_clock ? "ok" : "LATE"}]]
 }
+
+# ------------------------------------------------------------------
+# Tree cells by kind and size
+# ------------------------------------------------------------------
+
+# Cells that drive a clock net, by the tree builder's name prefix
+# (delaybuf_ for its balancing chains, clkfanout_ for the fanout split,
+# other buffers for the tree itself) and by master
+set tree_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && $master ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set name [$inst getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    set kind gate
+  } elseif {[string match delaybuf_* $name] || [string match clkdelay_* $name]} {
+    set kind chain
+  } elseif {[string match clkfanout_* $name]} {
+    set kind fanout
+  } else {
+    set kind tree
+  }
+  dict incr tree_cells "$kind $master"
+}
+puts [format "%-7s %-22s %6s %10s" kind master cells "area (um2)"]
+foreach key [lsort [dict keys $tree_cells]] {
+  lassign $key kind master
+  set lib_cell [get_lib_cells */$master]
+  puts [format "%-7s %-22s %6d %10.1f" $kind $master [dict get $tree_cells $key] \
+          [expr {[dict get $tree_cells $key] * [get_property [lindex $lib_cell 0] area]}]]
+}

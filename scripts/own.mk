@@ -287,7 +287,7 @@ power-ratios:
 	  > $(POWER_WORK)/breakdown.txt || { cat $(POWER_WORK)/breakdown.txt; exit 1; }
 	@python3 $(OWN_SCRIPTS)/power_ratios.py $(POWER_WORK)/windows
 
-# Idle at 30% of full load
+# Idle at 30% of full load, and 40 mW of cells at full load
 power-ratios-rejects:
 	@mkdir -p $(OWN_OUT)
 	@if python3 $(OWN_SCRIPTS)/power_ratios.py $(OWN_CASES)/power_idle_high > $(OWN_OUT)/power_reject.log 2>&1; then \
@@ -295,6 +295,11 @@ power-ratios-rejects:
 	@grep -q '^FAIL power ratios: idle' $(OWN_OUT)/power_reject.log \
 	  || { echo "FAIL power-ratios-rejects: rejected for another reason"; exit 1; }
 	@echo "PASS power-ratios-rejects: $$(grep -m1 '^FAIL' $(OWN_OUT)/power_reject.log)"
+	@if python3 $(OWN_SCRIPTS)/power_ratios.py $(OWN_CASES)/power_full_high > $(OWN_OUT)/power_full_reject.log 2>&1; then \
+	  echo "FAIL power-ratios-rejects: power_full_high passed"; exit 1; fi
+	@grep -q '^FAIL power ratios: full load 40.000 mW over' $(OWN_OUT)/power_full_reject.log \
+	  || { echo "FAIL power-ratios-rejects: power_full_high rejected for another reason"; exit 1; }
+	@echo "PASS power-ratios-rejects: $$(grep -m1 '^FAIL' $(OWN_OUT)/power_full_reject.log)"
 
 # ------------------------------------------------------------------
 # Supply current density

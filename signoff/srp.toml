@@ -98,7 +98,7 @@ reason = "main reset pin, released through a reset synchronizer in each domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.u_node.held_threshold", "u_ring.u_node.held_valid", "u_ring.u_node.held_bist_run"]
+from   = ["u_ring.u_node.held_threshold", "u_ring.u_node.held_pick_limit", "u_ring.u_node.held_valid", "u_ring.u_node.held_bist_run"]
 reason = "held setup bus, captured when the synchronized request toggle changes"
 
 [[crossing]]
@@ -114,3 +114,20 @@ reason = "held status snapshot, captured when the synchronized status toggle cha
 workload = "test=workload"
 from_ns  = "full_load_start_ns"
 to_ns    = "full_load_end_ns"
+
+# ------------------------------------------------------------------
+# Goals of release 1.3
+# ------------------------------------------------------------------
+
+# Release 1.2 read 107.81 mW, of which about 66.4 mW is the macros'
+# estimate; the standard cells must come from 41.45 to at most 36.0 mW
+# (specification, section 9.2)
+[[goal]]
+figure = "power_mw"
+max    = 102.4
+
+# Release 1.2 read +0.036 ns at the slow corner (specification,
+# section 9.1)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.15

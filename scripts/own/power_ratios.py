@@ -15,6 +15,9 @@ LIMITS = {
     "idle":        0.15,
 }
 
+# Standard-cell power at full load, typical corner, in mW
+FULL_LOAD_MAX_MW = 36.0
+
 # Macros and pads are left out: the budgets are on standard cells
 CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
 
@@ -62,7 +65,10 @@ def main():
         if ratio > limit:
             failures.append(f"{name} {ratio:.1%} over {limit:.0%}")
 
-    figures = f"standard cells {full_cells_mw:.3f} mW at full load, " + ", ".join(summary)
+    if full_cells_mw > FULL_LOAD_MAX_MW:
+        failures.append(f"full load {full_cells_mw:.3f} mW over {FULL_LOAD_MAX_MW:.1f} mW")
+
+    figures = f"standard cells {full_cells_mw:.3f} mW at full load (at most {FULL_LOAD_MAX_MW:.1f}), " + ", ".join(summary)
     if failures:
         print(f"FAIL power ratios: {'; '.join(failures)} ({figures})")
         sys.exit(1)
