@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: ci ci-signoff ci-early synth floorplan place cts grt route finish eco signoff own-checks own-rejects \
-        ci-flow check-floorplan check-floorplan-rejects picture picture-routed picture-limit timing routed-timing clock-report \
+        ci-flow check-floorplan check-floorplan-rejects check-floorplan-final picture picture-routed timing routed-timing clock-report \
         gds lef liberty netlist spef sdc FORCE
 
 # ------------------------------------------------------------------
@@ -45,8 +45,9 @@ OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 synth_inputs     = design.json $(RTL_FILES) flow/config.mk constraints/flow.sdc constraints/srp.sdc
 floorplan_inputs = $(STAMPS)/synth.hash flow/layer_rc.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl
-place_inputs     = $(STAMPS)/floorplan.hash flow/pins.tcl flow/scan_stitch.tcl
-cts_inputs       = $(STAMPS)/place.hash flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl flow/clock_fanout.tcl flow/clock_balance.tcl
+place_inputs     = $(STAMPS)/floorplan.hash flow/pins.tcl flow/spares.tcl flow/scan_stitch.tcl
+cts_inputs       = $(STAMPS)/place.hash flow/pre_cts.tcl flow/clock_wires.tcl flow/post_cts.tcl flow/clock_fanout.tcl flow/clock_sizes.tcl \
+                   flow/clock_balance.tcl
 grt_inputs       = $(STAMPS)/cts.hash flow/grt_repair.tcl
 route_inputs     = $(STAMPS)/grt.hash flow/fill.tcl flow/antenna.tcl
 finish_inputs    = $(STAMPS)/route.hash
@@ -151,104 +152,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/finish.done
 	touch $@
 
 # ------------------------------------------------------------------
-# Functional ECO: pick limit
-# ------------------------------------------------------------------
-
-# The frozen RTL, model and bench stay as release 1.1 has them. The
-# change is a set of patches in eco/, applied here to a copy.
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_SRC     := build/eco/src
-
-.PHONY: eco-source
-
-eco-source: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
-
-# The patched RTL is synthesized with the base flow's settings, into the
-# variant limit
-LIMIT       := $(BUILD)/results/ihp-sg13g2/srp/limit
-LIMIT_RTL   := $(addprefix $(ROOT)/$(ECO_SRC)/,$(RTL_FILES))
-LIMIT_ORFS  := $(ORFS) FLOW_VARIANT=limit VERILOG_FILES="$(LIMIT_RTL)"
-limit_synth_inputs = eco/rtl.patch $(synth_inputs)
-
-$(STAMPS)/limit_synth.hash: $(STAMPS)/synth.hash
-
-.PHONY: limit-synth
-
-limit-synth: $(STAMPS)/limit_synth.done
-
-$(STAMPS)/limit_synth.done: $(STAMPS)/limit_synth.hash | $(ECO_SRC)/applied
-	$(LIMIT_ORFS) clean_synth
-	$(LIMIT_ORFS) synth
-	touch $@
-
-# The patch is computed against the routed netlist of the post-route
-# ECO and applied to its database (limit_eco.tcl), with setup and hold
-# repaired on sign-off's extracted wires of the untouched nets and
-# margins for the gap to sign-off's extraction. The changed nets are
-# routed from DEF in a session that holds every other net's wires as
-# special wires (limit_route.tcl), their wiring is spliced into the
-# patched DEF (def_splice.py), and limit_finish.tcl fills it and writes
-# 6_1_fill.odb of the variant limit.
-LIMIT_WORK   := $(BUILD)/limit
-LIMIT_TYP    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-LIMIT_SETUP_MARGIN ?= 0.02
-LIMIT_HOLD_MARGIN  ?= 0.03
-limit_inputs = $(STAMPS)/eco.hash $(STAMPS)/limit_synth.hash flow/eco_patch.py flow/limit_eco.tcl \
-               flow/limit_route.tcl flow/def_splice.py flow/limit_finish.tcl flow/fastroute.tcl
-
-$(STAMPS)/limit.hash: $(STAMPS)/eco.hash $(STAMPS)/limit_synth.hash
-
-.PHONY: limit limit-patch
-
-limit: $(STAMPS)/limit.done
-limit-patch: $(LIMIT_WORK)/patch.json
-
-$(LIMIT_WORK)/patch.json: $(STAMPS)/limit.hash $(STAMPS)/eco.done $(STAMPS)/limit_synth.done
-	@mkdir -p $(LIMIT_WORK)
-	$(OPENROAD) -log $(LIMIT_WORK)/routed_netlist.log \
-	  <(echo "read_db $(ECO)/6_final.odb; write_verilog $(LIMIT_WORK)/routed.v")
-	python3 flow/eco_patch.py --routed $(LIMIT_WORK)/routed.v --patched $(LIMIT)/1_2_yosys.v \
-	  --liberty $(LIMIT_TYP) --out $@.part | tee $(LIMIT_WORK)/patch.log
-	mv $@.part $@
-
-$(STAMPS)/limit.done: $(STAMPS)/limit.hash $(LIMIT_WORK)/patch.json
-	$(LIMIT_ORFS) RUN_SCRIPT=$(ROOT)/flow/limit_eco.tcl RUN_LOG_NAME_STEM=6_0_limit \
-	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb ECO_SPEF_DIR=$(ROOT)/$(TIMING)/eco \
-	  ECO_PATCH=$(ROOT)/$(LIMIT_WORK)/patch.json ECO_CHAINS=$(ROOT)/$(RESULTS)/scan_chains.tsv \
-	  ECO_SETUP_MARGIN=$(LIMIT_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LIMIT_HOLD_MARGIN) run
-	rm -f $(LIMIT)/6_0_limit_released.txt $(LIMIT)/6_0_limit_routed.def
-	for round in 1 2 3 4 5 6; do \
-	  $(LIMIT_ORFS) RUN_SCRIPT=$(ROOT)/flow/limit_route.tcl RUN_LOG_NAME_STEM=6_0_limit_route_$$round \
-	    LIMIT_ROUND=$$round run || exit 1; \
-	  test -f $(LIMIT)/6_0_limit_routed.def && break; \
-	done; \
-	test -f $(LIMIT)/6_0_limit_routed.def || { echo "limit: violations remain after 6 routing rounds"; exit 1; }
-	python3 flow/def_splice.py --patched $(LIMIT)/6_0_limit_patched.def --routed $(LIMIT)/6_0_limit_routed.def \
-	  --changed $(LIMIT)/6_0_limit_rerouted.txt --out $(LIMIT)/6_0_limit_spliced.def \
-	  --added-out $(LIMIT)/6_0_limit_diodes.txt
-	$(LIMIT_ORFS) RUN_SCRIPT=$(ROOT)/flow/limit_finish.tcl RUN_LOG_NAME_STEM=6_0_limit_finish \
-	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb run
-	$(LIMIT_ORFS) do-6_report do-gds
-	cp $(LIMIT)/6_1_fill.sdc $(LIMIT)/6_final.sdc
-	$(call final_timing,$(LIMIT),$(TIMING)/limit)
-	touch $@
-
-# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
 # Fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply. OpenSTA reports
-# the first two only as warnings, so any warning fails the target.
+# the first two only as warnings, so any warning fails the target. A
+# flop taken off its clock must give such a warning.
 ci-flow: place check-floorplan check-floorplan-rejects
 	@mkdir -p $(CHECKS)
 	$(OPENROAD) -log $(CHECKS)/macros_grid.log flow/check_macros_grid.tcl
@@ -257,6 +167,9 @@ ci-flow: place check-floorplan check-floorplan-rejects
 	done
 	@if grep -E '^Warning|^\[(WARNING|ERROR) (STA|ORD|PDN|DPL|PSM)' $(CHECKS)/macros_grid.log $(CHECKS)/constraints_*.log; then \
 	  echo "ci-flow: FAIL (messages above)"; exit 1; fi
+	@SDC_MODE=func $(OPENROAD) -log $(CHECKS)/bad_unclocked.log tests/cases/bad_unclocked.tcl > /dev/null
+	@grep -q '^Warning: unclocked register pin u_output.out_valid' $(CHECKS)/bad_unclocked.log \
+	  || { echo "ci-flow: FAIL (a flop without its clock was not reported)"; exit 1; }
 	@echo "ci-flow: PASS"
 
 check-floorplan: place
@@ -264,8 +177,9 @@ check-floorplan: place
 	$(OPENROAD) -log $(CHECKS)/floorplan.log scripts/check_floorplan.tcl \
 	  || { echo "check-floorplan: FAIL"; exit 1; }
 
-# The checker must reject a design with clk on the west edge, and one
-# whose chain 7 ends on a synchronizer's first stage
+# The checker must reject a design with clk on the west edge, one
+# whose chain 7 ends on a synchronizer's first stage, and one with a
+# spare group over a lane macro
 check-floorplan-rejects: place
 	@mkdir -p $(CHECKS)
 	$(OPENROAD) -log $(CHECKS)/bad_pin_side.log tests/cases/bad_pin_side.tcl; \
@@ -278,6 +192,11 @@ check-floorplan-rejects: place
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-rejects: FAIL (bad chain passed)"; exit 1; fi
 	@grep -q 'FAIL scan chain 7:.*ends on first stage' $(CHECKS)/bad_chain_end.log \
 	  || { echo "check-floorplan-rejects: FAIL (chain rejected for another reason)"; exit 1; }
+	$(OPENROAD) -log $(CHECKS)/bad_spare.log tests/cases/bad_spare.tcl; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-rejects: FAIL (spare over a macro passed)"; exit 1; fi
+	@grep -q 'FAIL spare groups:.*spare_5_.* inside a macro keep-out' $(CHECKS)/bad_spare.log \
+	  || { echo "check-floorplan-rejects: FAIL (spare rejected for another reason)"; exit 1; }
 	@echo "check-floorplan-rejects: PASS"
 
 # Slow-corner setup before placement, without wires, and after global
@@ -302,33 +221,21 @@ picture: place
 	$(OPENROAD) <(echo "read_db $(RESULTS)/3_3_place_gp.odb; write_def $(BUILD)/srp_placed.def")
 	python3 flow/picture.py $(BUILD)/srp_placed.def $(BUILD)/srp_placed.png $(LEFS)
 
+# The spare groups are ringed in red, each by its first tie cell
 picture-routed: eco
-	python3 flow/picture.py $(ECO)/6_final.def $(BUILD)/srp_routed.png $(LEFS)
-
-# The cells that the pick-limit ECO added are ringed in red
-picture-limit: limit
-	PICTURE_MARK_FILE=$(LIMIT)/added_cells.txt python3 flow/picture.py $(LIMIT)/6_final.def $(BUILD)/srp_limit.png $(LEFS)
+	PICTURE_MARK='spare_*_tie_0' python3 flow/picture.py $(ECO)/6_final.def $(BUILD)/srp_routed.png $(LEFS)
 
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-SIGNOFF       := signoff run signoff/srp.toml
-LIMIT_SIGNOFF := signoff run signoff/srp_limit.toml
+SIGNOFF := signoff run signoff/srp.toml
 
 ci: ci-signoff ci-flow ci-early splice-rejects
 
-# Both configurations run side by side, each printing its own log
-ci-signoff: eco-source
+ci-signoff:
 	@mkdir -p build/signoff
-	status=0; \
-	$(SIGNOFF) --only lock,design,bench -j 4 --out build/signoff/ci > build/signoff/ci.log 2>&1 & base=$$!; \
-	$(LIMIT_SIGNOFF) --only lock,design,bench,mutants,coverage -j 11 --out build/signoff/ci-limit \
-	  > build/signoff/ci-limit.log 2>&1 & limit=$$!; \
-	wait $$base || status=1; \
-	wait $$limit || status=1; \
-	cat build/signoff/ci.log build/signoff/ci-limit.log; \
-	exit $$status
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 12 --out build/signoff/ci
 
 # def_splice.py on a hand-written DEF pair: the good pair splices, and a
 # moved cell or a held net that was routed again is refused
@@ -359,11 +266,11 @@ ci-early: place
 # Every view comes from VIEW_DB and from the GDS and SPEF that the flow
 # wrote beside it. The database of a known stage is brought up to date
 # first; another one is taken as it stands. The default is the database
-# of the pick-limit ECO, release 1.2.
-VIEW_DB       ?= $(LIMIT)/6_final.odb
+# of the post-route ECO.
+VIEW_DB       ?= $(ECO)/6_final.odb
 VIEW_GDS      := $(VIEW_DB:.odb=.gds)
 VIEW_SPEF     := $(VIEW_DB:.odb=.spef)
-VIEW_STAGE    := $(if $(filter $(LIMIT)/6_final.odb,$(VIEW_DB)),$(STAMPS)/limit.done,$(if $(filter $(ECO)/6_final.odb,$(VIEW_DB)),$(STAMPS)/eco.done,$(if $(filter $(RESULTS)/6_final.odb,$(VIEW_DB)),$(STAMPS)/finish.done)))
+VIEW_STAGE    := $(if $(filter $(ECO)/6_final.odb,$(VIEW_DB)),$(STAMPS)/eco.done,$(if $(filter $(RESULTS)/6_final.odb,$(VIEW_DB)),$(STAMPS)/finish.done))
 VIEW_INPUTS   := $(VIEW_DB) $(VIEW_STAGE) flow/write_views.tcl
 VIEWS         := $(BUILD)/views
 VIEW_CORNERS  := slow typ fast
@@ -511,19 +418,19 @@ view-rejects: $(VIEWS)/srp.lef $(VIEWS)/srp_slow.lib $(READ_DIR)/sta_func_slow.l
 # From the views, sign-off's solve and benches and the own checks of
 # one run; VIEW_RUN names that run in every table
 VIEW_RUN     ?= 9
-VIEW_SIGNOFF ?= build/signoff/srp_limit
+VIEW_SIGNOFF ?= build/signoff/srp
 
 view-tables: $(VIEWS)/srp.lef $(VIEW_MODES:%=$(VIEWS)/srp_%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/srp_%.lib) flow/view_tables.py
 	python3 flow/view_tables.py --run $(VIEW_RUN) --views $(VIEWS) --signoff $(VIEW_SIGNOFF) \
-	  --checks build/checks --out doc/tables
+	  --checks build/checks --floorplan $(CHECKS)/floorplan_final.log --out doc/tables
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# The own checks of the release judge the pick-limit ECO's database, its
-# patched RTL and bench, and the parasitics that sign-off extracted
-LIMIT_OWN := OWN_RESULTS=$(LIMIT) OWN_SIGNOFF=build/signoff/srp_limit OWN_DESIGN=eco/design.json
+# The own checks of the release judge the post-route ECO's database
+# and the parasitics that sign-off extracted from it
+RELEASE_OWN := OWN_RESULTS=$(ECO) OWN_SIGNOFF=build/signoff/srp
 
 # The project's own checks, on the newest stage database and on the
 # parasitics that sign-off extracted
@@ -533,19 +440,24 @@ own-checks:
 own-rejects:
 	$(MAKE) --no-print-directory -f scripts/own.mk own-rejects
 
+# The floorplan check on the routed database of the post-route ECO:
+# macros, pins, chains and spare groups as the layout ends
+check-floorplan-final: eco
+	@mkdir -p $(CHECKS)
+	$(OPENROAD) -log $(CHECKS)/floorplan_final.log <(echo "read_db $(ECO)/6_final.odb; source scripts/check_floorplan.tcl") \
+	  || { echo "check-floorplan-final: FAIL"; exit 1; }
+
 # Every result is rebuilt from the sources before the full run, and
-# sign-off, the views and the own checks take the database of the ECO.
-# The own checks run whatever sign-off's verdict, and either failure
-# fails.
+# sign-off, the views and the own checks take the database of the
+# post-route ECO. The own checks run whatever sign-off's verdict, and
+# either failure fails.
 signoff:
-	rm -rf $(BUILD) build/eco build/signoff/srp build/signoff/srp_limit build/checks
-	$(MAKE) limit views
+	rm -rf $(BUILD) build/signoff/srp build/checks
+	$(MAKE) eco views
 	status=0; \
-	$(SIGNOFF) -j 7 > build/signoff_srp.log 2>&1 & base=$$!; \
-	$(LIMIT_SIGNOFF) -j 7 --record > build/signoff_srp_limit.log 2>&1 & limit=$$!; \
-	wait $$base || status=1; \
-	wait $$limit || status=1; \
-	cat build/signoff_srp.log build/signoff_srp_limit.log; \
-	$(MAKE) own-checks $(LIMIT_OWN) || status=1; \
+	$(SIGNOFF) -j 14 --record > build/signoff_srp.log 2>&1 || status=1; \
+	cat build/signoff_srp.log; \
+	$(MAKE) own-checks $(RELEASE_OWN) || status=1; \
+	$(MAKE) check-floorplan-final || status=1; \
 	$(MAKE) read-views || status=1; \
 	exit $$status

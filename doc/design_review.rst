@@ -22,6 +22,12 @@ after release 1.1 as a functional ECO. Its changed specification, RTL patch
 and ECO plan were read by a reader who had no part in them, who ran the
 cases in simulation where that was possible, and that reading added PL-1 to
 PL-5.
+Release 1.3 sizes the clock tree for power, adds spare cells and changes
+the delay-chain trim and the post-route repair for setup margin. The
+changed specification, with the requirements and the power breakdown of
+release 1.2, was read by one more reader who had no part in it, who also
+ran one- and two-cell cases in OpenROAD and OpenSTA, and that reading added
+TR-1 to TR-7.
 The tests named below are runs of the testbench (``+test=NAME``) or steps of
 the flow, and section 3 states which of them have run.
 
@@ -107,6 +113,30 @@ PL-5   low       Section 11.3 of the specification said that no cell    Section 
                  of release 1.1 is removed, but the ECO removes the     configuration lists the removed gates by name.           sign-off
                  gates of the old pick-end compare, which the frozen
                  table did not list.
+TR-1   high      A spare flop's clock pin is tied low, and the          The constraint check counts register clock pins on a     ``ci-flow``, with a case that
+                 constraint check of CI ran ``check_setup``, which      tie cell's net apart and reports every other pin         takes a functional flop off
+                 warns of every unclocked register pin, so CI failed    without a clock as a warning.                            its clock
+                 on the 40 spare flops.
+TR-2   high      The own clock-tree check takes every register clock    Clock pins on a tie cell's net are counted apart.        own clock-tree check at three
+                 pin and fails on one that has no clock, so it failed                                                            corners
+                 on the spare flops at every corner.
+TR-3   high      The own scan trace counts every flop with SCD and      A flop whose scan enable is on a tie cell is counted     own scan check
+                 SCE and fails on one off the chains, and the           apart as a spare.
+                 specification claimed the spares were counted apart.
+TR-4   high      The spare reject case looked up a lane macro by its    The case uses the escaped name.                          ``check-floorplan-rejects``
+                 plain name, which the database stores escaped, and
+                 stopped before the check.
+TR-5   medium    With the trim cutting a chain down to the earliest     A chain cut for slack stays 0.10 ns above the earliest   own clock-tree check, skew at
+                 register of the tree, the cells near the root read     register, or at the skew aim below the deepest where     three corners
+                 about 0.1 ns earlier on extracted wires than the       that is lower.
+                 deepest branch (run 20), and skew could reach 0.624
+                 ns.
+TR-6   medium    The setup goal of +0.15 ns rests on the issue bus;     No change before the run. The trim's slack rule applies  sign-off ``goals`` and the
+                 a second family (``best_boundary`` to                  to every chain, the argmax chain included, and the run   run record's worst paths
+                 ``region_high_q``) read +0.085 to +0.101 ns in         record reads both families.
+                 releases 1.1 and 1.2.
+TR-7   low       Section 7.1 gave leaf delays of buffers that a 50 ps   Section 7.1 gives each size's load at the target from    tree-cell table of the clock
+                 target cannot pick for a leaf of 20 to 40 fF.          the slow Liberty.                                        report
 =====  ========  =====================================================  =======================================================  ===============================
 
 3 Status

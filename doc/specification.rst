@@ -13,7 +13,8 @@ SRP soft-read placement engine: specification
 The engine sits in a QLC flash controller and serves its four flash channels.
 After the first multi-read of a wordline it builds a two-class histogram of
 the threshold-voltage sweep, finds where the valleys lie, and picks the next
-soft-read strobes by mutual-information gain. The ports, the record and word
+soft-read strobes by mutual-information gain, up to four a valley or fewer
+when the setup word sets a pick limit. The ports, the record and word
 formats, the search arithmetic and every outcome seen from outside are given
 in the interface specification (*SRP soft-read placement engine: interface*).
 This document gives the architecture, the floorplan, the clocking and the
@@ -186,16 +187,15 @@ synthesis gave about 3,200 cells a column and 49,200 cells in all at six
 columns (ABC buffers included), far above 31,000 placed instances, so
 ``COLUMNS`` is 4, the nearest setting.
 
-The search copies the threshold and the pick limit of the active setup
-together when a slice starts. A pick is the last of its valley when it is
-rejected or when its pick number equals the limit less one (3 for a limit
-field of 0), so a limited valley ends on its last accepted pick with
-``last_valley`` set and gives no terminator. The limit was added after
-release 1.1 as a functional ECO on its routed database. It adds two bits to
-the ring node's setup and pending registers, to the active setup in the
-bridge and to the search's copy, and changes only the pick-end compare of
-the search controller. The two held bits cross to ``clk`` with the
-threshold, captured by the same synchronized request toggle.
+When a slice starts, the search copies the threshold and the pick limit of
+the active setup together into ``threshold_q`` and ``pick_limit_q``, which
+serve all 15 valleys of the slice. A pick is the last of its valley when it
+is rejected or when ``pick_q == pick_limit_q - 1``. The compare is two bits
+wide and wraps, so a limit field of 0 gives a last pick of 3, four picks a
+valley. It feeds the split decision and ``last_valley`` of the result word,
+so a limited valley ends on its last accepted pick with ``last_valley`` set
+and gives no terminator. The registers that carry the limit from the ring
+to the search are given in section 4.2.
 
 2.4 Output
 ----------
@@ -265,8 +265,9 @@ status goes from ``clk`` to ``ring_clk`` as a periodic held snapshot with the
 same handshake. Every crossing is a synchronizer, a reset synchronizer, or
 data qualified by one of them.
 
-The held setup bus (threshold, ``pick_limit``, ``bist_run`` and valid) has no reset, so ``ring_rst_n`` cannot tear a word that
-``clk`` is capturing. Its valid and ``bist_run`` bits have no asynchronous
+The held setup bus (threshold, ``pick_limit``, ``bist_run`` and valid) has
+no reset, so ``ring_rst_n`` cannot tear a word that ``clk`` is capturing.
+Its valid and ``bist_run`` bits have no asynchronous
 reset either. They are cleared on every ``ring_clk`` edge while the ring
 reset is asserted and on the first edge after its release, and a transfer
 with the valid bit clear gives the defaults. A capture that is already
@@ -278,6 +279,28 @@ flag in the ``clk`` domain is set only by ``rst_n`` and cleared only by a
 landed transfer. The ring side sends a transfer whenever it sees the flag,
 after every update and after its own reset, so a ring reset during the
 request after ``rst_n`` cannot leave the engine waiting.
+
+The pick limit takes the path of the threshold. Its registers are listed
+in the table below, and each is a scan flop on a chain of its own clock
+(section 4.4). The ring node's bits have no reset, like the rest of the
+held bus, and the engine gets the default 0 through the valid bit: the
+bridge loads limit 0 from a word whose valid bit is clear. The bridge's
+and the search's bits are reset to 0 by ``rst_n``.
+
+==================================  =====  ========================  ===================================
+register                            bits   clock                     loaded
+==================================  =====  ========================  ===================================
+``u_ring.u_node.pick_limit_q``      2      ``ring_clk``              with ``threshold_q`` (held bus)
+``u_ring.u_node.pending_data_q``    18:17  ``ring_clk``              with the pending word
+``u_ring.u_bridge.pick_limit_q``    2      setup gate of ``clk``     with the active threshold
+``u_search.pick_limit_q``           2      search gate of ``clk``    at the start of a slice
+==================================  =====  ========================  ===================================
+
+The held bits cross to ``clk`` as part of the held setup bus. The setup
+gate captures them into the bridge with the threshold, on the same
+synchronized request toggle, so the threshold and the limit of one word
+land on the same edge, and the search copies both on one edge when a slice
+starts (section 2.3).
 
 4.2.1 Reset assertion at the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,13 +491,68 @@ edge, and the test pins on the south edge. ``clk`` and ``rst_n`` enter on the
 south edge in the gap between the lane region and store 1, since a lane macro
 covers the middle of that edge.
 
+6.4 Spare cells
+---------------
+
+The block carries spare cells so that a later fix can be made in metal
+only. A spare group holds the cells listed in the table below, the kinds
+that the pick-limit change of release 1.2 used (8 flops and 35 gates, most
+of them ``nand2``, ``o21ai``, ``nor2`` and ``inv``), a buffer for a long
+net and a scan flop for a new register. Every input is tied low through
+``sg13g2_tielo`` cells, at most eight inputs a tie cell, so the flop is
+held in reset with its clock low, and every output is left open.
+
+==========================  =====  ==================
+cell                        count  name in the group
+==========================  =====  ==================
+``sg13g2_nand2_1``          3      ``nand2_0`` to ``_2``
+``sg13g2_nor2_1``           2      ``nor2_0``, ``nor2_1``
+``sg13g2_inv_1``            2      ``inv_0``, ``inv_1``
+``sg13g2_o21ai_1``          2      ``o21ai_0``, ``o21ai_1``
+``sg13g2_a21oi_1``          1      ``a21oi_0``
+``sg13g2_mux2_1``           1      ``mux2_0``
+``sg13g2_buf_4``            1      ``buf_0``
+``sg13g2_sdfrbpq_1``        1      ``flop_0``
+``sg13g2_tielo``            4      ``tie_0`` to ``_3``
+==========================  =====  ==================
+
+A group takes about 200 um2 and 53 um of one row. There are 40 groups,
+7,983 um2 in all or about 1% of the standard-cell area: the change of
+release 1.2 would have used the flop of each of 8 groups and fewer than
+half of their gates. Cells are named ``spare_G_NAME`` (group G, 0 to 39),
+so ``get_cells spare_*`` finds them. They are placed before global
+placement, after the macros, rows and grid, so the placer works around
+them. The groups are spread by farthest point: each goes to the free row
+spot that lies farthest from the groups placed so far, on every fourth row
+and clear of the macro keep-outs and of the placement blockages of the
+clock trunk and the channel mouths. Every point of every row then lies
+within about 310 um of a group, counted east-west plus north-south, except
+the 45 um rows beside the clock trunk's blockage, which are too narrow for
+a group and lie up to 520 um from one. The spare cells are placed fixed
+and marked do not touch, so placement, repair, resizing and the post-route
+ECO leave them as they are. They add about 0.19 points of utilization,
+which is counted with them (section 6.1).
+
+The checks see the spare cells as follows. Synthesis does not have them,
+so ``equiv`` and ``rtl`` meet cells whose outputs drive nothing; the
+spare flop is a register without loads, which neither compare point
+reaches. ``structure`` sees tie cells driving inputs and open outputs,
+which it does not list as a fault in the functional netlist. The spare
+flop is left off the scan chains, and the own scan checks count it apart.
+Its clock pin is tied low, so no clock reaches it and no timing check ends
+on it. The power of a spare group is its leakage alone. The floorplan
+check holds the groups to the plan: at least 30 complete groups, fixed,
+do not touch, every input on a tie cell and every output open, none inside
+a macro keep-out, every row within 550 um of a group, and the spare area
+between 0.5% and 2% of the other standard cells.
+
 7 Clock tree
 ============
 
 The trunk runs from ``clk`` north in the channel between the lane region
 and the eastern region, where the tree's root buffer is placed, then to the
 unit gates. The worst root-to-sink path is about 2.9 mm. The tree is built
-in seven steps.
+in eight steps.
 
 1. The search unit's register files are laid out by bit, so the 32
    registers of one valley word spread over about 800 um and those of one
@@ -486,10 +564,11 @@ in seven steps.
    the gate it copies.
 2. Each clock gate is placed at the centre of the registers and gates that
    it clocks, so that no gate spends buffer levels on distance.
-3. The tree builder inserts ``sg13g2_buf_16`` at most 300 um apart, with at
-   most eight loads a buffer (the kit's fanout limit). Clock nets are
-   routed on Metal4 and Metal5, whose resistance is a quarter of that of the
-   lower layers.
+3. The tree builder inserts buffers at most 300 um apart, with at most
+   eight loads a buffer (the kit's fanout limit). It characterizes one
+   cell, ``sg13g2_buf_16``, and builds the whole tree from it. Clock nets
+   are routed on Metal4 and Metal5, whose resistance is a quarter of that
+   of the lower layers.
 4. A gate that drives only the root buffers of its branch moves to their
    centre, so that ``sg13g2_slgcp_1``, the kit's only gate, drives short
    wires and the strong buffer above it drives the longer one.
@@ -502,16 +581,122 @@ in seven steps.
 7. The tree builder balances gated branches with chains of delay buffers.
    Each chain is cut back until its latest register arrives no later than
    the deepest register counted without the chains above it, while its
-   earliest register stays within 0.35 ns of that register and its
-   earliest SRAM clock pin within 0.40 ns. The rest of the 0.6 ns skew
-   limit covers the deepest branch arriving later with extracted wires
-   than in the estimate of this stage (0.16 ns in run 18).
+   earliest register stays within 0.35 ns of that register, or no earlier
+   than the earliest register of the tree where that is earlier, and its
+   earliest SRAM clock pin within 0.40 ns. A chain whose registers launch
+   paths with less setup slack than the paths they capture is cut further,
+   by half the difference, within the same bounds (section 7.2). The rest
+   of the 0.6 ns skew limit covers the deepest branch arriving later with
+   extracted wires than in the estimate of this stage (0.16 ns in run 18).
+8. Each clock buffer takes the smallest of ``sg13g2_buf_2``, ``_4``,
+   ``_8`` and ``_16`` whose output slew at the slow corner stays within
+   60 ps on its placed load, from the leaves up (section 7.1). The chains
+   are then trimmed again as in step 7, and the buffers above the moved
+   loads sized again.
 
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns, judged over
 every flop and macro clock pin at every corner, the slow one binding,
 because the decoder and sequencer beside the block are balanced
 to that figure. A macro clock must not arrive after the clock of its read
 register.
+
+7.1 Buffer sizes
+----------------
+
+Clock power at full load was 20.69 of 41.43 mW of standard-cell power in
+release 1.1 (run 20), and the tree of release 1.2 holds 1,861
+``sg13g2_buf_16`` (1,668 from the tree builder, 161 in its balancing
+chains and 32 from the fanout split) next to 305 clock gates and 5,602
+registers. At the typical corner a ``sg13g2_buf_16`` has 16.2 fF of input
+capacitance and takes about 17.5 uW of internal power at 120 MHz, against
+3.6 fF and 4.4 uW for a ``sg13g2_buf_4`` and 2.5 fF and 2.4 uW for a
+``sg13g2_buf_2``. A leaf buffer drives eight register clock pins and a
+short wire, 20 to 40 fF, which a ``sg13g2_buf_4`` drives with 60 to 90 ps
+of slew at the slow corner. A chain buffer drives only the next one. The
+table below gives the cells' figures at the slow corner (1.08 V, 125 C)
+into 20 fF and their internal power at the typical corner.
+
+====================  ==========  ==========  ==========  ================
+cell                  input (fF)  delay (ns)  slew (ns)   internal (uW)
+====================  ==========  ==========  ==========  ================
+``sg13g2_buf_2``      2.5         0.164       0.082       2.4
+``sg13g2_buf_4``      3.6         0.169       0.059       4.4
+``sg13g2_buf_8``      8.2         0.130       0.039       8.8
+``sg13g2_buf_16``     16.2        0.124       0.032       17.4
+``dlygate4sd1_1``     1.4         0.302       0.141       3.0
+``dlygate4sd3_1``     1.4         0.680       0.158       5.1
+====================  ==========  ==========  ==========  ================
+
+Each buffer takes the smallest size that keeps its output slew within
+60 ps at the slow corner, with 50 ps at its input. The largest load of each
+size at that slew is given in the table below, from the slow Liberty. The
+load of a buffer is the placed wire of its net and the input pins below it,
+so buffers are sized from the leaves up. A leaf with eight register clock
+pins (2.75 fF each) and a short wire takes a ``sg13g2_buf_8``, a chain
+buffer next to the following one a ``sg13g2_buf_2`` or ``sg13g2_buf_4``,
+and the trunk and the long branches keep ``sg13g2_buf_16``.
+
+====================  ====================
+cell                  load at 60 ps (fF)
+====================  ====================
+``sg13g2_buf_2``      13.0
+``sg13g2_buf_4``      20.9
+``sg13g2_buf_8``      50.2
+``sg13g2_buf_16``     99.2
+====================  ====================
+
+A small buffer is slower than the strong one it replaces where it drives a
+long wire, and the chains were trimmed on the tree builder's buffers, so
+the chains are trimmed again after the sizing and the buffers that took
+the moved loads are sized again (step 8). Delay cells give a nanosecond
+for less energy (about 9 uW/ns for ``dlygate4sd3_1`` against 21 for a
+``sg13g2_buf_2`` stage), but the chains hold about 19 ns of delay in all,
+so they would save at most 0.3 mW, and their delay grows by 1.53 from the
+typical to the slow corner against 1.38 for buffers, which moves the skew
+between corners. The chains keep buffers.
+
+The target was chosen from an estimate on the routed database of release
+1.2 (run 26), with its extracted wires and the activity of its full-load
+and idle windows, in which the tree's buffers were sized in place by their
+slew at the typical corner. The slew target sets both the power and the
+cell area, and the outline is locked, so the utilization target of
+52% +- 1% bounds the saving. The estimate is given in the table below,
+with the typical-corner targets of the estimate and the slow-corner slews
+they stand for.
+
+==================  ===================  ===================  =====================
+slew target,        clock-tree area      standard cells,      utilization,
+typical (slow)      (um2)                full load (mW)       with spares (%)
+==================  ===================  ===================  =====================
+as built            84,415               41.45                51.74
+30 ps (45 ps)       63,938               36.56                51.25
+33 ps (50 ps)       58,975               35.41                51.13
+40 ps (60 ps)       48,143               33.96                50.87
+65 ps (100 ps)      27,512               30.05                50.37
+==================  ===================  ===================  =====================
+
+In the estimate, idle fell from 4.96 to 4.00 mW at the 33 ps target, 11.3%
+of full load. Placed wires read longer than the extracted ones, so the
+flow's sizing on placed wires keeps more strong buffers than the estimate
+at the same slew, and 60 ps at the slow corner was taken for the flow. A
+leaf of ``sg13g2_buf_8`` adds 6 to 12 ps against a ``sg13g2_buf_16``.
+
+7.2 Launch offset in the search unit
+------------------------------------
+
+The search unit's own registers (the one-hot boundary register
+``u_search.first_q`` and the region registers) are clocked by the search
+gate, and the tree builder balanced them against the word gates' branch
+below the same gate with a chain of seven buffers. The column registers
+that take the issue bus sit behind the columns' candidate gates, one gate
+below the root, and arrived 0.35 ns earlier in release 1.1 (run 20), so
+the issue bus lost 0.35 ns of its period to the late launch. The rule of
+step 7 moves a chain's registers earlier while the paths they launch have
+less setup slack than those they capture, since each buffer taken out
+gives the launch side the time that the capture side loses. The chain
+above ``first_q`` is then cut toward the arrival of the column registers,
+no earlier than the earliest register of the tree, so the skew does not
+grow.
 
 8 Power grid
 ============
@@ -620,6 +805,16 @@ Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 250 ps uncertainty, should be within 5% of the period (0.42 ns) before
 routing starts.
 
+Setup slack at the slow corner must be at least +0.15 ns in every mode on
+sign-off's extracted wires, and hold slack positive at every corner.
+Release 1.2 signed off at +0.036 ns. Its worst paths ran from
+``u_search.first_q`` to the columns' candidate registers, launched 0.35 ns
+after their capture (section 7.2), and the post-route repair took another
+0.35 ns by buffering a net for its antenna diode: the timer counts a diode
+as a load and sign-off does not. The post-route repair therefore keeps a
+net from the fanout repair when only its diodes take it over the limit of
+eight loads.
+
 9.2 Power
 ---------
 
@@ -635,6 +830,22 @@ search, output). Idle at most 15%, ingest only at most 45% and search only at
 most 85% of full load require the shared part under 15%, the ingest side
 between 15% and 45% less the shared part, and the search side between 55%
 and 85% less the shared part. Unit clock gates and memory enables carry this.
+
+Standard-cell power at full load, at the typical corner, must be at most
+36.0 mW, measured by the own power check on the routed database with the
+full-load window of the bench, and sign-off's total ``power_mw`` at most
+102.4 mW, of which about 66.4 mW is the macros' estimate. Release 1.2 drew
+41.45 mW in its standard cells (run 26): 19.77 mW in clock-tree cells and
+nets, 14.58 mW in registers, 3.56 mW in logic, 1.98 mW in repair buffers,
+0.88 mW in clock gates and 0.52 mW in hold buffers. By unit, the array took
+19.69 mW, the lanes 11.96 mW and the search controller 4.64 mW. The tree is
+therefore the first lever (section 7.1). Register clock pins are the
+second: 5,602 registers take about 2.6 uW each at full load, and most of
+them are already behind unit, lane, column or stage gates. Every saving in
+a gated branch raises the idle ratio, since idle power is the ungated
+trunk, the ingest skid buffer, control and the ring (4.96 mW, 12.0% of
+full load in release 1.2). Sizing the trunk and the ring clock's tree
+with the rest keeps idle near 11% of the lower full-load figure.
 
 9.3 Throughput
 --------------
@@ -652,72 +863,3 @@ merge tree that fans in from eight macros, the 14-cycle pick tail, the clock ins
 2.5 mm die with two gating levels and 18 macro clock nets, routing at the
 mouths of the lane channels, and the split of standard-cell power between
 the ingest and search sides.
-
-11 Pick-limit ECO
-=================
-
-Release 1.2 adds the pick limit of the setup register (interface
-specification, section 6.2) as a functional ECO on the routed database of
-release 1.1. The RTL, model and testbench of release 1.1 stay frozen, and
-the change is a patch that the build applies to a copy of them. The patched
-RTL is synthesized with the settings of the base flow, and the logic that
-differs from the routed netlist is copied into the routed database.
-
-11.1 Added logic
-----------------
-
-The added registers are listed in the table below. Each is a scan flop of
-the kind the base flow uses. The ring node's bits have no reset, like the
-rest of the held bus, and the engine gets the default 0 through the valid
-bit, which the bridge turns into limit 0. The bridge's and the search's
-bits reset to 0.
-
-==================================  =========  ==============  ==============================
-register                            bits       clock           loaded
-==================================  =========  ==============  ==============================
-``u_ring.u_node.pick_limit_q``      2          ``ring_clk``    with ``threshold_q`` (held bus)
-``u_ring.u_node.pending_data_q``    18:17      ``ring_clk``    with the pending word
-``u_ring.u_bridge.pick_limit_q``    2          setup gate      with the active threshold
-``u_search.pick_limit_q``           2          search gate     at the start of a slice
-==================================  =========  ==============  ==============================
-
-The search's pick-end compare changes from ``pick_q == 3`` to
-``pick_q == pick_limit_q - 1`` (two bits, wrapping, so 0 gives 3). It feeds
-the split decision and ``last_valley`` of the result word. The patch is
-expected to hold these eight flops and a few dozen gates. Where the routed
-netlist already has a net with the function that the patched netlist needs,
-the patch takes that net rather than a copy of its logic.
-
-11.2 Clocks, scan and crossing
-------------------------------
-
-Each added flop takes its clock from a leaf net of its own branch near its
-place: the ring node's flops from the ``ring_clk`` tree, the bridge's from
-the setup gate's branch and the search's from the search gate's branch, so
-skew stays within the limit of section 7. The new flops are stitched into
-the nearest chain of their own clock: the ``ring_clk`` flops into chain 7,
-the ``clk`` flops into the nearest of chains 0 to 6. The held bits cross
-to ``clk`` as part of the held setup bus, captured by the setup gate on the
-same synchronized request toggle as the threshold, and sign-off's crossing
-list names them with it.
-
-11.3 Layout
------------
-
-New cells are placed in free sites beside their loads, and every existing
-cell is locked, so that no cell of release 1.1 moves. The gates of the old
-pick-end compare that the patch leaves without loads are removed, and the
-ECO's sign-off configuration lists them by name. Fill cells are taken out
-around the new cells and placed again. The timing repair on sign-off's
-parasitics of the untouched nets follows, as in the post-route stage of
-release 1.1. Only nets whose pins changed are rerouted: they are routed,
-globally and in detail, in a session of their own in which every other
-net keeps its wires, segments, vias and patches alike, as fixed special
-wiring. Where a new pin can be
-reached only across such a wire, the router's violation names the held
-net, which is then released and routed with the changed nets in the next
-round, from the same patched layout. Antenna repair on the routed nets,
-with every placed cell locked, ends the routing; the wiring of the routed
-nets is then spliced into the patched layout, which is filled. The ECO has its own sign-off
-configuration with the same limits, in which ports, pins, pin order,
-outline, placement and clock tree are held to the database of release 1.1.

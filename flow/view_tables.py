@@ -290,6 +290,22 @@ def scan_table(checks, run):
 
 
 # ------------------------------------------------------------------
+# Spare groups of the routed database
+# ------------------------------------------------------------------
+
+def spare_table(floorplan_log, run):
+    text = need(floorplan_log).read_text(errors="replace")
+    groups = [(int(group), float(x), float(y))
+              for group, x, y in re.findall(r"^spare group (\d+) at ([0-9.]+) ([0-9.]+)$", text, re.M)]
+    if not groups or "PASS spare groups" not in text:
+        fail(f"no passing spare groups in {floorplan_log}")
+    rows = [[f"``spare_{group}_*``", f"{x:,.2f}", f"{y:,.2f}"] for group, x, y in sorted(groups)]
+    text = (f"The {len(groups)} spare groups of the routed database of run {run} are listed in the table "
+            f"below, each by the lower-left corner of its first cell, in um from the die origin.\n\n")
+    return text + table(["group", "x (um)", "y (um)"], rows)
+
+
+# ------------------------------------------------------------------
 # Reset and BIST figures of the benches
 # ------------------------------------------------------------------
 
@@ -328,6 +344,7 @@ def main():
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--checks", type=Path, required=True)
+    parser.add_argument("--floorplan", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     options = parser.parse_args()
 
@@ -338,6 +355,7 @@ def main():
     taps, drop = supply_tables(lef, options.signoff, options.run)
     chains = scan_table(options.checks, options.run)
     benches = bench_table(options.signoff, options.run)
+    spares = spare_table(options.floorplan, options.run)
 
     options.out.mkdir(parents=True, exist_ok=True)
     write(options.out, "pins.inc", "Signal pins of the abstract, generated", pins)
@@ -347,6 +365,7 @@ def main():
     write(options.out, "drop.inc", "Static drop of each rail, generated", drop)
     write(options.out, "scan.inc", "Scan chains, generated", chains)
     write(options.out, "bench.inc", "Reset and BIST figures of the benches, generated", benches)
+    write(options.out, "spares.inc", "Spare groups, generated", spares)
 
 
 if __name__ == "__main__":
