@@ -174,3 +174,12 @@ the release bars as well. The own four-state run found no unknown output
 after reset on the patched RTL and on the ECO's netlist. No finding of
 section 2 or of the pick-limit review is open in release 1.2; PL-3 still
 has no test.
+
+Run 27, the clean-checkout ``make signoff`` of release 1.3 (commit
+8048832), ran with the fixes of TR-1 to TR-7 in place. Sign-off passed
+all 29 checks that apply, with setup +0.431 ns at the slow corner and
+hold +0.037 ns at the fast corner. The own clock-tree check read a skew
+of 0.499 ns at the slow corner (TR-5), and the constraint check of CI,
+the own scan check and the own clock-tree check counted the spare flops
+apart (TR-1 to TR-3). The second path family of TR-6 reads +0.513 ns.
+The spare reject case ran in CI (TR-4).

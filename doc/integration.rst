@@ -118,18 +118,15 @@ clock latency and have no hold check.
 
 .. include:: tables/budgets.inc
 
-The read-back of run 26 timed the final netlist of release 1.2 with its
-extracted parasitics and the hand-off SDC of each mode. At the slow corner
-it gave the same worst setup slack as sign-off, +0.036 ns in ``func`` and
-``mbist``. At the fast corner the worst hold slack read +0.030 ns in
-every mode, from ``in_data[18]`` to
-``u_ingest.beat_data[12]``, where sign-off's worst hold slack in any mode
-is +0.051 ns: sign-off picks the reference pins of each corner anew
-(``u_search.word_data[9]`` for ``in_data`` at the fast corner), while the
-hand-off SDC keeps those of the slow corner, so the input budgets count
-from another clock arrival. A top level that times the block with the
-hand-off SDC at the fast corner should expect the input ports' hold slack
-of the read-back.
+The read-back of run 27 timed the final netlist of release 1.3 with its
+extracted parasitics and the hand-off SDC of each mode. It gave sign-off's
+worst slacks: setup +0.431 ns at the slow corner in ``func`` and
+``mbist``, and hold +0.037 ns at the fast corner in every mode. Sign-off
+picks the reference pins of the port budgets at each corner anew, while
+the hand-off SDC keeps those of the slow corner. In release 1.2 (run 26)
+that left the read-back's worst hold at the fast corner 0.021 ns below
+sign-off's, at an input port. In run 27 the two worst hold slacks are
+equal; the paths behind them were not compared.
 
 6 Power
 =======
@@ -192,7 +189,8 @@ pass.
 The setup word holds the acceptance threshold in bits 15:0 (default
 0x0400), ``bist_run`` in bit 16 and ``pick_limit`` in bits 18:17 (default 0,
 four picks a valley; 1 to 3 limit each valley to that many accepted picks).
-Release 1.1 has no ``pick_limit`` and ignores bits 18:17. Bits 31:19 are
+Release 1.1 has no ``pick_limit`` and ignores bits 18:17; releases 1.2 and
+1.3 keep the same setup word. Bits 31:19 are
 reserved and must be written as zero. A written word reaches the ``clk``
 domain within 8 cycles of ``ring_clk``, and a change in the ``clk`` domain
 appears in the status word within 12 cycles of ``ring_clk``. The fields of
@@ -232,7 +230,7 @@ bits     field          meaning
 After a passing test on an idle block the status word reads 0x0000000b
 (``setup_valid``, ``running`` and ``bist_done``), as in the bench figures
 of section 7. Memory BIST passed on all
-ten macros in the final netlist of run 26 (release 1.2) in sign-off's
+ten macros in the final netlist of run 27 (release 1.3) in sign-off's
 gate-level simulation.
 
 10 Scan
@@ -251,6 +249,24 @@ bypasses the reset synchronizers, and low in functional operation.
 test enable, and ``scan_en`` low selects capture. One load takes as many
 cycles as the longest chain. The ``shift`` mode times both clocks at 40 ns
 with ``scan_en`` free, so capture cycles at the shift clock are timed as
-well. The own scan check of run 26 shifted 256 bits through every chain of
-the routed netlist of release 1.2 at 40 ns without an error (1,043
+well. The own scan check of run 27 shifted 256 bits through every chain of
+the routed netlist of release 1.3 at 40 ns without an error (1,040
 cycles).
+
+11 Spare cells
+==============
+
+The block carries 40 spare groups for a fix in metal only (specification,
+section 6.4). Each group holds three ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, two ``sg13g2_o21ai_1``, one
+``sg13g2_a21oi_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_4`` and one
+``sg13g2_sdfrbpq_1``, named ``spare_G_nand2_0`` and so on for group G.
+Every input is tied low through the group's four ``sg13g2_tielo`` cells
+(``spare_G_tie_0`` to ``_3``, nets ``spare_G_low_0`` to ``_3``), so the
+flop is held in reset with its clock low, and every output is open. A fix
+disconnects the inputs that it uses from the tie nets and routes them and
+the outputs in metal. The cells are fixed and marked do not touch, and the
+flop is on no scan chain, so a fix that uses it as a register adds it to
+the shift test of the fix.
+
+.. include:: tables/spares.inc

@@ -679,7 +679,11 @@ In the estimate, idle fell from 4.96 to 4.00 mW at the 33 ps target, 11.3%
 of full load. Placed wires read longer than the extracted ones, so the
 flow's sizing on placed wires keeps more strong buffers than the estimate
 at the same slew, and 60 ps at the slow corner was taken for the flow. A
-leaf of ``sg13g2_buf_8`` adds 6 to 12 ps against a ``sg13g2_buf_16``.
+leaf of ``sg13g2_buf_8`` adds 6 to 12 ps against a ``sg13g2_buf_16``. In
+run 27 the tree's buffers took 58,112 um2 (631 ``sg13g2_buf_16``, 1,045
+``sg13g2_buf_8``, 29 ``sg13g2_buf_4`` and 3 ``sg13g2_buf_2`` in the tree,
+137 buffers in the chains), the standard cells drew 35.98 mW at full
+load, idle was 10.2% of it, and utilization was 51.16%.
 
 7.2 Launch offset in the search unit
 ------------------------------------

@@ -275,6 +275,8 @@ The figures in the table below are release 1.2's, measured with the same
 four checks on its RTL, model and bench, which are those of this block. Run
 26, the sign-off of release 1.2, passed these checks again and recorded the
 same ``slice_cycles``, ``latency_cycles`` and ``four_pick_latency_cycles``.
+Run 27, the sign-off of release 1.3 with the pick limit in ``rtl/``,
+recorded the same three figures and the same four surviving mutants.
 The run time is the sum of the simulation wall times in the run logs.
 
 ==================================  ===============  ================

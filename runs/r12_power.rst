@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. r12_power.rst
-.. Power of the four workloads, runs 17 and 20
+.. Power of the four workloads, runs 17, 20, 26 and 27
 .. ------------------------------------------------------------------
 
 =====================================
@@ -162,13 +162,97 @@ below 0.1% of full-load power and below 2% of idle power. Idle
 standard-cell power is 12.2% of full load at the slow corner, against the
 limit of 15%.
 
-5 Not measured
+5 Release 1.2 and release 1.3
+=============================
+
+Release 1.3 (run 27, ``make signoff`` from a clean clone of commit 8048832)
+sizes the clock buffers by their load (*SRP soft-read placement engine:
+specification*, section 7.1). Its own power check gave the typical
+figures below. The slow figures of both releases come from the same power
+script with ``POWER_CORNER=slow``, the kit's slow Liberty for cells and
+SRAMs, sign-off's slow SPEF of each run and the windows that each run's
+own check cut from its dump; release 1.2's are those of run 26's ECO
+database. Every pin took its activity from the dump in every window.
+
+The standard-cell power of each window is given in the table below, in mW.
+
+===========  ============  ============  ============  ============
+window       1.2, typical  1.3, typical  1.2, slow     1.3, slow
+===========  ============  ============  ============  ============
+full load    41.45         35.98         33.92         29.69
+ingest only  17.01         14.30         13.98         11.88
+search only  29.38         25.35         24.06         20.91
+idle         4.96          3.69          4.13          3.12
+===========  ============  ============  ============  ============
+
+At the typical corner idle is 10.2% of full load (release 1.2: 12.0%),
+ingest only 39.7% (41.0%) and search only 70.4% (70.9%). At the slow
+corner they are 10.5%, 40.0% and 70.4%. The cells' leakage is 0.010 mW
+at the typical corner and 0.045 mW at the slow one in release 1.3 (0.011
+and 0.049 mW in release 1.2). The macros' estimate is unchanged: 66.28 mW
+at full load, typical, and 54.37 mW slow.
+
+The full-load window at the typical corner is split by kind of cell in
+the table below, in mW, from the breakdown of each run's own check.
+
+=============  ===========  ===========
+kind           release 1.2  release 1.3
+=============  ===========  ===========
+clock tree     19.77        14.31
+registers      14.58        14.58
+logic          3.56         3.52
+repair buffer  1.98         1.94
+clock gate     0.88         0.86
+hold buffer    0.52         0.62
+port buffer    0.16         0.15
+all            41.45        35.98
+=============  ===========  ===========
+
+The same window is split by unit in the table below, in mW. In release
+1.3 the shared part holds the 680 spare cells, which draw leakage only.
+
+=========  ===========  ===========
+unit       release 1.2  release 1.3
+=========  ===========  ===========
+array      19.69        17.46
+lanes      11.96        10.37
+search     4.64         4.04
+ingest     2.28         1.98
+merge      0.87         0.56
+control    0.76         0.45
+ring       0.66         0.36
+shared     0.34         0.54
+stores     0.13         0.10
+BIST       0.08         0.08
+output     0.04         0.03
+=========  ===========  ===========
+
+The clock-tree buffers of the full-load window are given by size in the
+table below, from the instance powers of each own check.
+
+==================  ===========  ===========  ===========  ===========
+cell                1.2 (cells)  1.2 (mW)     1.3 (cells)  1.3 (mW)
+==================  ===========  ===========  ===========  ===========
+``sg13g2_buf_16``   1,862        19.73        699          7.37
+``sg13g2_buf_8``    .            .            1,078        6.53
+``sg13g2_buf_4``    .            .            53           0.21
+``sg13g2_buf_2``    .            .            53           0.16
+==================  ===========  ===========  ===========  ===========
+
+The saving is in the tree alone: registers, logic and repair buffers draw
+what they drew in release 1.2, and the hold buffers 0.10 mW more, since
+the faster leaves and the earlier launch of the search unit's registers
+left more short paths to repair. The trunk and the ring clock's tree were
+sized with the rest, so idle fell by 1.27 mW, more than in proportion.
+
+6 Not measured
 ==============
 
 Macro power was not characterised on extracted parasitics, so the macro
 column is an estimate from the typical Liberty, and at the slow corner
-from the slow one. The ingest-only and search-only windows were not run at
-the slow corner, and no window was run at the fast corner. Sign-off's own
+from the slow one. The ingest-only and search-only windows were run at the
+slow corner for runs 26 and 27 only (section 5), and no window was run at
+the fast corner. Sign-off's own
 power check reads the typical corner only (run 20's script read the
 typical Liberty and SPEF), so the slow figures have no sign-off figure to
 compare against.

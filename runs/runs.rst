@@ -87,6 +87,9 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
                  release bars and                                                    111 nets rerouted
                  every own check
                  passed
+27   8048832     release 1.3,        +0.431    0.00       +0.037    0         0      45,502 cells, 757,976 um2,        ``r16_respin.rst``,
+     (1.3)       SIGNOFF PASS                                                        51.16%, 40 spare groups,          ``r12_power.rst``
+                                                                                     tree sized by load
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with
@@ -106,4 +109,7 @@ of commit e4b89cf, run 25 ``make limit`` with the routing script of
 commit f6c2f0f on a copy of run 24's build, run 26 ``make signoff`` from
 a clean checkout of commit 8fa5620 with ``signoff run --release`` on
 both configurations; their DRC count is the kit deck's on the ECO's
-database, and their timing the ECO sign-off's.
+database, and their timing the ECO sign-off's. Run 27 is ``make signoff``
+from a clean checkout of commit 8048832, the new base of release 1.3 with
+the pick limit in its RTL; its figures are sign-off's on the post-route
+ECO's database.
