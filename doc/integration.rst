@@ -136,6 +136,12 @@ feeds the macros' ``VDDARRAY!``. Each rail has five taps on TopMetal1,
 alternating between the north and south edges, where the chip's TopMetal2
 straps must land. The block draws nothing on TopMetal2.
 
+At full load, typical corner, the block drew 102.3 mW in sign-off's power
+check of run 27: 36.0 mW in its standard cells and 66.3 mW in the macros,
+an estimate from the SRAM's Liberty model. The own power check of the same
+run gave 3.69 mW for the standard cells at idle with the clocks running,
+and 14.30 mW and 25.35 mW with only ingest or only search running.
+
 .. include:: tables/taps.inc
 
 The specification's limit for the static drop inside the block is 2% of the
