@@ -152,6 +152,82 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/finish.done
 	touch $@
 
 # ------------------------------------------------------------------
+# Functional ECO: alignment-loss flag
+# ------------------------------------------------------------------
+
+# The frozen RTL, model and bench stay as release 1.3 has them. The
+# change is a set of patches in eco/, applied here to a copy.
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SRC     := build/eco/src
+
+.PHONY: eco-source align-synth align
+
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  test -s $$patch || continue; \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# The patched RTL is synthesized with the base flow's settings, into the
+# variant align. Sign-off's equivalence check compares the ECO's layout
+# with this netlist.
+ALIGN       := $(BUILD)/results/ihp-sg13g2/srp/align
+ALIGN_RTL   := $(addprefix $(ROOT)/$(ECO_SRC)/,$(RTL_FILES))
+ALIGN_ORFS  := $(ORFS) FLOW_VARIANT=align VERILOG_FILES="$(ALIGN_RTL)"
+align_synth_inputs = eco/rtl.patch $(synth_inputs)
+
+$(STAMPS)/align_synth.hash: $(STAMPS)/synth.hash
+
+align-synth: $(STAMPS)/align_synth.done
+
+$(STAMPS)/align_synth.done: $(STAMPS)/align_synth.hash | $(ECO_SRC)/applied
+	$(ALIGN_ORFS) clean_synth
+	$(ALIGN_ORFS) synth
+	touch $@
+
+# Metal only, on the spare cells of the post-route ECO's database: the
+# patch (align_eco.tcl) connects free spares and writes the patched DEF
+# and the list of changed nets; held_route.tcl routes those nets with
+# every other wire held, in rounds that release a held net a violation
+# names; def_splice.py puts their wiring into the patched DEF, and
+# align_finish.tcl writes 6_1_fill.odb of the variant align
+ALIGN_WORK  := $(BUILD)/align
+align_inputs = $(STAMPS)/eco.hash flow/align_eco.tcl flow/held_route.tcl flow/def_splice.py \
+               flow/align_finish.tcl flow/fastroute.tcl constraints/flow.sdc
+
+$(STAMPS)/align.hash: $(STAMPS)/eco.hash
+
+align: $(STAMPS)/align.done
+
+$(STAMPS)/align.done: $(STAMPS)/align.hash $(STAMPS)/eco.done
+	@mkdir -p $(ALIGN)
+	$(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/align_eco.tcl RUN_LOG_NAME_STEM=6_0_align \
+	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb ECO_SPEF_DIR=$(ROOT)/$(TIMING)/eco \
+	  ECO_CHAINS=$(ROOT)/$(RESULTS)/scan_chains.tsv run
+	rm -f $(ALIGN)/6_0_align_released.txt $(ALIGN)/6_0_align_routed.def
+	for round in 1 2 3 4 5 6; do \
+	  $(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/held_route.tcl RUN_LOG_NAME_STEM=6_0_align_route_$$round \
+	    ECO_STEM=6_0_align ECO_ROUND=$$round ECO_DIODES=0 run || exit 1; \
+	  test -f $(ALIGN)/6_0_align_routed.def && break; \
+	done; \
+	test -f $(ALIGN)/6_0_align_routed.def || { echo "align: violations remain after 6 routing rounds"; exit 1; }
+	python3 flow/def_splice.py --patched $(ALIGN)/6_0_align_patched.def --routed $(ALIGN)/6_0_align_routed.def \
+	  --changed $(ALIGN)/6_0_align_rerouted.txt --out $(ALIGN)/6_0_align_spliced.def \
+	  --added-out $(ALIGN)/6_0_align_added.txt
+	$(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/align_finish.tcl RUN_LOG_NAME_STEM=6_0_align_finish \
+	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb run
+	$(ALIGN_ORFS) do-6_report do-gds
+	cp $(ALIGN)/6_1_fill.sdc $(ALIGN)/6_final.sdc
+	$(call final_timing,$(ALIGN),$(TIMING)/align)
+	touch $@
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 

@@ -83,8 +83,16 @@ a slice only if its ``first`` bit (``in_data[15]``) is set. A beat that
 arrives at count 0 without the bit is accepted and dropped, so the engine
 aligns itself to the next marked beat after a reset, and the source is never
 stalled by a misaligned slice. The ``first`` bit of beats 1 to 4,095 is
-ignored. The source must set the bit on the first beat of every slice and
-clear it on the others.
+ignored for counting. The source must set the bit on the first beat of
+every slice and clear it on the others.
+
+A beat with the ``first`` bit set that is accepted while the count is not 0
+(beats 1 to 4,095 of the open slice) is still taken as an ordinary beat of
+that slice, and it also sets ``align_lost`` in the status word (section 6.3).
+Its records are counted, and no result word, cycle count or other status bit
+changes. A beat accepted at count 0 never sets the flag, with or without the
+bit, so the realignment after a reset in mid-slice leaves it clear. Only a
+beat that is accepted (``in_valid`` and ``in_ready`` high) can set it.
 
 Every record counts, including back-to-back records of one bin in one lane.
 A lane count cannot overflow, since a lane takes at most 4,096 records a
@@ -288,9 +296,17 @@ bits     field         meaning
 3        bist_done     a BIST has finished since ``rst_n``
 4        bist_fail     the last BIST found a fault
 14:5     fail_map      bit 5 + m: macro m failed (m = 0 to 7 lanes, 8 and 9 stores)
-15       .             zero
+15       align_lost    a beat with its ``first`` bit set was accepted at a count other than 0
 31:16    slices        slices whose ``last_slice`` word has been accepted, modulo 65,536
 =======  ============  ===================================================================
+
+``align_lost`` is set in the cycle after the marked beat is accepted and is
+cleared only by ``rst_n``. A ring reset alone leaves it set, and the next
+``ring_capture`` after the ring reset reads it again. Like every other field
+it reaches the status word through the snapshot handshake, so it reads 1
+within 12 cycles of ``ring_clk`` after the marked beat. Release 1.3 and
+earlier read bit 15 as zero. A sequencer written for them that compares the
+whole status word with an expected value must mask bit 15 or act on it.
 
 7 Timing at the ports
 =====================
