@@ -205,7 +205,7 @@ $(STAMPS)/align.hash: $(STAMPS)/eco.hash
 
 align: $(STAMPS)/align.done
 
-$(STAMPS)/align.done: $(STAMPS)/align.hash $(STAMPS)/eco.done
+$(STAMPS)/align.done: $(STAMPS)/align.hash $(STAMPS)/eco.done $(STAMPS)/align_synth.done
 	@mkdir -p $(ALIGN)
 	$(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/align_eco.tcl RUN_LOG_NAME_STEM=6_0_align \
 	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb ECO_SPEF_DIR=$(ROOT)/$(TIMING)/eco \

@@ -229,6 +229,14 @@ proc report_nets {report} {
 }
 
 global_route -allow_congestion -verbose
+
+# A metal-only ECO (ECO_DIODES 0) may add no diode. Its long nets are
+# given jumpers to a higher layer on the global routes, before the
+# detailed router takes them: after it, jumpers changed nothing.
+set metal_only [expr {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES) == 0}]
+if {$metal_only} {
+  repair_antennas -jumper_only
+}
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 lassign [report_nets $drc_report] violations held_named
 puts "Routing round $::env(ECO_ROUND): $violations violations, [llength $held_named] held nets named"
@@ -261,6 +269,13 @@ proc repair_antennas_locked {} {
   repair_antennas
   foreach inst $placed {
     $inst setPlacementStatus PLACED
+  }
+}
+
+if {$metal_only} {
+  set violations [check_antennas -verbose]
+  if {$violations > 0} {
+    error "$violations antenna violations on the routed nets, and no diode may be added"
   }
 }
 
