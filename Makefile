@@ -15,6 +15,10 @@ TIMING    := $(BUILD)/timing
 THREADS   ?= 8
 CHECKS    := $(BUILD)/checks
 
+# Spare cells that a metal-only ECO used, listed one a line; empty when
+# no spare is used
+SPARES_USED ?=
+
 # Sources from design.json unless VERILOG_FILES is given
 ifdef VERILOG_FILES
 RTL_FILES := $(VERILOG_FILES)
@@ -239,40 +243,48 @@ ci-flow: place check-floorplan check-floorplan-rejects
 	@mkdir -p $(CHECKS)
 	$(OPENROAD) -log $(CHECKS)/macros_grid.log flow/check_macros_grid.tcl
 	for mode in func shift mbist; do \
-	  SDC_MODE=$$mode $(OPENROAD) -log $(CHECKS)/constraints_$$mode.log flow/check_constraints.tcl || exit 1; \
+	  SDC_MODE=$$mode SPARES_USED=$(SPARES_USED) $(OPENROAD) -log $(CHECKS)/constraints_$$mode.log \
+	    flow/check_constraints.tcl || exit 1; \
 	done
 	@if grep -E '^Warning|^\[(WARNING|ERROR) (STA|ORD|PDN|DPL|PSM)' $(CHECKS)/macros_grid.log $(CHECKS)/constraints_*.log; then \
 	  echo "ci-flow: FAIL (messages above)"; exit 1; fi
-	@SDC_MODE=func $(OPENROAD) -log $(CHECKS)/bad_unclocked.log tests/cases/bad_unclocked.tcl > /dev/null
+	@SDC_MODE=func SPARES_USED= $(OPENROAD) -log $(CHECKS)/bad_unclocked.log tests/cases/bad_unclocked.tcl > /dev/null
 	@grep -q '^Warning: unclocked register pin u_output.out_valid' $(CHECKS)/bad_unclocked.log \
 	  || { echo "ci-flow: FAIL (a flop without its clock was not reported)"; exit 1; }
 	@echo "ci-flow: PASS"
 
 check-floorplan: place
 	@mkdir -p $(CHECKS)
-	$(OPENROAD) -log $(CHECKS)/floorplan.log scripts/check_floorplan.tcl \
+	SPARES_USED=$(SPARES_USED) $(OPENROAD) -log $(CHECKS)/floorplan.log scripts/check_floorplan.tcl \
 	  || { echo "check-floorplan: FAIL"; exit 1; }
 
 # The checker must reject a design with clk on the west edge, one
-# whose chain 7 ends on a synchronizer's first stage, and one with a
-# spare group over a lane macro
+# whose chain 7 ends on a synchronizer's first stage, one with a spare
+# group over a lane macro, and one with a spare listed as used that is
+# still on its tie cell. Each case runs without the caller's spare list.
 check-floorplan-rejects: place
 	@mkdir -p $(CHECKS)
-	$(OPENROAD) -log $(CHECKS)/bad_pin_side.log tests/cases/bad_pin_side.tcl; \
+	SPARES_USED= $(OPENROAD) -log $(CHECKS)/bad_pin_side.log tests/cases/bad_pin_side.tcl; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-rejects: FAIL (bad case passed)"; exit 1; fi
 	@grep -q 'FAIL pin side clk' $(CHECKS)/bad_pin_side.log \
 	  || { echo "check-floorplan-rejects: FAIL (rejected for another reason)"; exit 1; }
-	$(OPENROAD) -log $(CHECKS)/bad_chain_end.log tests/cases/bad_chain_end.tcl; \
+	SPARES_USED= $(OPENROAD) -log $(CHECKS)/bad_chain_end.log tests/cases/bad_chain_end.tcl; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-rejects: FAIL (bad chain passed)"; exit 1; fi
 	@grep -q 'FAIL scan chain 7:.*ends on first stage' $(CHECKS)/bad_chain_end.log \
 	  || { echo "check-floorplan-rejects: FAIL (chain rejected for another reason)"; exit 1; }
-	$(OPENROAD) -log $(CHECKS)/bad_spare.log tests/cases/bad_spare.tcl; \
+	SPARES_USED= $(OPENROAD) -log $(CHECKS)/bad_spare.log tests/cases/bad_spare.tcl; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-rejects: FAIL (spare over a macro passed)"; exit 1; fi
 	@grep -q 'FAIL spare groups:.*spare_5_.* inside a macro keep-out' $(CHECKS)/bad_spare.log \
 	  || { echo "check-floorplan-rejects: FAIL (spare rejected for another reason)"; exit 1; }
+	@echo spare_7_nand2_0 > $(CHECKS)/bad_spare_tied.txt
+	SPARES_USED=$(CHECKS)/bad_spare_tied.txt $(OPENROAD) -log $(CHECKS)/bad_spare_tied.log tests/cases/bad_spare_tied.tcl; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-rejects: FAIL (used spare on a tie net passed)"; exit 1; fi
+	@grep -q 'FAIL spare groups:.*spare_7_nand2_0/A on a tie net' $(CHECKS)/bad_spare_tied.log \
+	  || { echo "check-floorplan-rejects: FAIL (used spare rejected for another reason)"; exit 1; }
 	@echo "check-floorplan-rejects: PASS"
 
 # Slow-corner setup before placement, without wires, and after global
@@ -520,7 +532,8 @@ own-rejects:
 # macros, pins, chains and spare groups as the layout ends
 check-floorplan-final: eco
 	@mkdir -p $(CHECKS)
-	$(OPENROAD) -log $(CHECKS)/floorplan_final.log <(echo "read_db $(ECO)/6_final.odb; source scripts/check_floorplan.tcl") \
+	SPARES_USED=$(SPARES_USED) $(OPENROAD) -log $(CHECKS)/floorplan_final.log \
+	  <(echo "read_db $(ECO)/6_final.odb; source scripts/check_floorplan.tcl") \
 	  || { echo "check-floorplan-final: FAIL"; exit 1; }
 
 # Every result is rebuilt from the sources before the full run, and

@@ -315,6 +315,30 @@ foreach net_name {VDD VSS} {
 }
 
 # ------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------
+
+# A metal-only ECO names the spare cells it connected, one a line, in
+# the file that SPARES_USED gives. They are held as ordinary cells, and
+# a used spare flop counts among the scan flops.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {[file exists $::env(SPARES_USED)]} {
+    set file [open $::env(SPARES_USED)]
+    foreach line [split [read $file] "\n"] {
+      if {[string trim $line] ne ""} {
+        lappend spares_used [string trim $line]
+      }
+    }
+    close $file
+    set spares_used [lsort -unique $spares_used]
+    puts "spares used: [llength $spares_used][expr {[llength $spares_used] ? " ([join $spares_used {, }])" : ""}]"
+  } else {
+    verdict 0 "spares used" "no list $::env(SPARES_USED)"
+  }
+}
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
@@ -367,7 +391,8 @@ proc scan_loads {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
+  if {[$inst findITerm SCD] ne "NULL"
+      && (![string match spare_* [$inst getName]] || [$inst getName] in $spares_used)} {
     incr scan_flops
   }
 }
@@ -439,7 +464,10 @@ verdict [expr {$chained == $scan_flops}] "scan coverage" "$chained of $scan_flop
 # Groups of the spare grid (flow/spares.tcl): complete, fixed and kept
 # from repair, inputs on tie cells, outputs open, clear of every macro
 # keep-out, and near enough to any standard-cell row that a fix finds
-# one within reach
+# one within reach. A used spare stays fixed, kept and in its group,
+# but no input may remain open or on its group's tie cells, and it may
+# drive logic. A constant from the logic's own tie cells is allowed, as
+# a flop without reset needs one on RESET_B.
 set spare_kinds {nand2_0 nand2_1 nand2_2 nor2_0 nor2_1 inv_0 inv_1 o21ai_0 o21ai_1 a21oi_0 mux2_0 buf_0 flop_0}
 set spare_min_groups 30
 set spare_reach_um   550
@@ -456,11 +484,17 @@ foreach inst [$block getInsts] {
                            [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
   }
 }
+foreach name $spares_used {
+  if {![regexp {^spare_\d+_.+$} $name] || [$block findInst $name] eq "NULL"} {
+    lappend problems "$name listed as used is no spare cell"
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^spare_(\d+)_(.+)$} $name -> group label]} {
     continue
   }
+  set used [expr {$name in $spares_used}]
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
   set box [$inst getBBox]
@@ -484,18 +518,30 @@ foreach inst [$block getInsts] {
     }
     set net [$iterm getNet]
     if {[$mterm getIoType] eq "INPUT"} {
-      set tied 0
+      set tied       0
+      set spare_tied 0
       if {$net ne "NULL"} {
         foreach other [$net getITerms] {
-          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sg13g2_tielo"} {
+          if {![$other isOutputSignal]} {
+            continue
+          }
+          if {[[[$other getInst] getMaster] getName] eq "sg13g2_tielo"} {
             set tied 1
+          }
+          if {[regexp {^spare_\d+_tie_\d+$} [[$other getInst] getName]]} {
+            set spare_tied 1
           }
         }
       }
-      if {!$tied} {
+      if {$used && $net eq "NULL"} {
+        lappend problems "$name/[$mterm getName] open"
+      } elseif {$used && $spare_tied} {
+        lappend problems "$name/[$mterm getName] on a tie net"
+      } elseif {!$used && !$tied} {
         lappend problems "$name/[$mterm getName] not tied"
       }
-    } elseif {![string match sg13g2_tie* [$master getName]] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+    } elseif {!$used && ![string match sg13g2_tie* [$master getName]] && $net ne "NULL"
+              && [llength [$net getITerms]] > 1} {
       lappend problems "$name/[$mterm getName] drives logic"
     }
   }

@@ -8,6 +8,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+# Spare cells that a metal-only ECO used, listed one a line; empty when
+# no spare is used
+SPARES_USED ?=
+export SPARES_USED
+
 # Names start with OWN_ or a check's name, so that the Makefile can
 # include this file
 OWN_SCRIPTS     := scripts/own
@@ -43,7 +48,7 @@ OWN_SPEF_fast   := $(OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 OWN_CHECKS      := scan-shift xprop-rtl xprop-netlist clock-tree utilization power-ratios current-density
 OWN_REJECTS     := $(addsuffix -rejects,scan-shift xprop clock-tree utilization power-ratios current-density)
 
-.PHONY: own-checks own-rejects $(OWN_CHECKS) $(OWN_REJECTS) scan-shift-case xprop-unreset current-density-case
+.PHONY: own-checks own-rejects $(OWN_CHECKS) $(OWN_REJECTS) scan-shift-case xprop-unreset current-density-case FORCE
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
@@ -99,7 +104,13 @@ SCAN_DB      ?= $(OWN_NEWEST_DB)
 SCAN_NETLIST ?= $(OWN_OUT)/netlists/$(basename $(notdir $(SCAN_DB))).v
 SCAN_WORK    ?= $(OWN_OUT)/scan
 
-$(SCAN_WORK)/chains.txt: $(SCAN_NETLIST) $(OWN_SCRIPTS)/scan_chains.tcl
+# The trace is redone when the spare list's path or content changes
+$(SCAN_WORK)/spares_used.txt: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(SPARES_USED)"; test -z "$(SPARES_USED)" || cat "$(SPARES_USED)" 2>/dev/null; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(SCAN_WORK)/chains.txt: $(SCAN_NETLIST) $(OWN_SCRIPTS)/scan_chains.tcl $(SCAN_WORK)/spares_used.txt
 	@mkdir -p $(@D)
 	@SCAN_INPUT=$< SCAN_CHAINS=$@ $(OWN_OPENROAD) $(OWN_SCRIPTS)/scan_chains.tcl > $(@D)/chains.log 2>&1 \
 	  || { grep -E '^(FAIL|chain|scan)' $(@D)/chains.log; rm -f $@; echo "FAIL scan shift: trace of $<"; exit 1; }

@@ -21,6 +21,21 @@ if {![file exists $input]} {
   fail "no input $input"
 }
 
+# Spare cells that a metal-only ECO connected, one a line
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file exists $::env(SPARES_USED)]} {
+    fail "no spare list $::env(SPARES_USED)"
+  }
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend spares_used [string trim $line]
+    }
+  }
+  close $file
+}
+
 # ------------------------------------------------------------------
 # Design and corner
 # ------------------------------------------------------------------
@@ -74,13 +89,19 @@ if {$spef ne ""} {
 # ------------------------------------------------------------------
 
 # Register clock pins, and every clock pin of every macro. A spare
-# flop's clock pin is tied low and counted apart.
-set sinks [dict create]
-set tied  0
+# flop's clock pin is tied low and counted apart, unless the ECO used
+# that flop, whose clock pin must then be a sink like any other.
+set sinks     [dict create]
+set tied      0
+set used_tied {}
 foreach pin [all_registers -clock_pins] {
   set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
   if {$driver ne "" && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    incr tied
+    if {[get_full_name [get_cells -of_objects $pin]] in $spares_used} {
+      lappend used_tied [get_full_name $pin]
+    } else {
+      incr tied
+    }
     continue
   }
   dict set sinks [get_full_name $pin] $pin
@@ -114,6 +135,11 @@ proc arrival {pin} {
 set failures 0
 set summary  {}
 set clocked  0
+
+foreach name $used_tied {
+  puts "FAIL $name of a used spare is on a tie net"
+  incr failures
+}
 
 foreach clock {clk ring_clk} {
   set latest   ""

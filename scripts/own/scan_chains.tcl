@@ -13,6 +13,22 @@ if {![file exists $input]} {
   exit 1
 }
 
+# Spare cells that a metal-only ECO connected, one a line
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file exists $::env(SPARES_USED)]} {
+    puts "FAIL scan chains: no spare list $::env(SPARES_USED)"
+    exit 1
+  }
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend spares_used [string trim $line]
+    }
+  }
+  close $file
+}
+
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
@@ -166,7 +182,8 @@ close $report
 # ------------------------------------------------------------------
 
 # A spare flop has its scan enable on a tie cell and stays off the
-# chains (specification, section 6.4); it is counted apart
+# chains (specification, section 6.4); it is counted apart. A spare
+# flop that the ECO used must be on a chain, with its scan enable free.
 proc scan_enable_tied {inst} {
   set net [[$inst findITerm SCE] getNet]
   if {$net eq "NULL"} {
@@ -183,19 +200,36 @@ proc scan_enable_tied {inst} {
 set scan_flops 0
 set tied_off   0
 set missing    {}
+set used_flops {}
+set used_tied  {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst] && [scan_enable_tied $inst]} {
-    incr tied_off
+  if {![is_scan_flop $inst]} {
     continue
   }
-  if {[is_scan_flop $inst]} {
-    incr scan_flops
-    if {![dict exists $on_chain [$inst getName]]} {
-      lappend missing [$inst getName]
+  set used [expr {[$inst getName] in $spares_used}]
+  if {$used} {
+    lappend used_flops [$inst getName]
+  }
+  if {[scan_enable_tied $inst]} {
+    if {!$used} {
+      incr tied_off
+      continue
     }
+    lappend used_tied [$inst getName]
+  }
+  incr scan_flops
+  if {![dict exists $on_chain [$inst getName]]} {
+    lappend missing [$inst getName]
   }
 }
 puts "scan flops: $scan_flops, on chains: [dict size $on_chain], spare flops with scan enable tied: $tied_off"
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  puts "scan flops from used spares: [llength $used_flops][expr {[llength $used_flops] ? " ([join $used_flops {, }])" : ""}]"
+}
+if {[llength $used_tied] > 0} {
+  puts "FAIL scan chains: used spare flops with scan enable on a tie net ([join $used_tied {, }])"
+  incr failures
+}
 if {[llength $missing] > 0} {
   puts "FAIL scan chains: [llength $missing] scan flops on no chain ([join [lrange $missing 0 3] {, }])"
   incr failures
