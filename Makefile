@@ -317,13 +317,22 @@ picture-routed: eco
 # Continuous integration
 # ------------------------------------------------------------------
 
-SIGNOFF := signoff run signoff/srp.toml
+SIGNOFF       := signoff run signoff/srp.toml
+ALIGN_SIGNOFF := signoff run signoff/srp_align.toml
 
 ci: ci-signoff ci-flow ci-early splice-rejects
 
-ci-signoff:
+# Both configurations side by side: lock, design and bench on each,
+# mutants and coverage on the base
+ci-signoff: eco-source
 	@mkdir -p build/signoff
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 12 --out build/signoff/ci
+	status=0; \
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 9 --out build/signoff/ci > build/signoff/ci.log 2>&1 & base=$$!; \
+	$(ALIGN_SIGNOFF) --only lock,design,bench -j 5 --out build/signoff/ci-align > build/signoff/ci-align.log 2>&1 & align=$$!; \
+	wait $$base || status=1; \
+	wait $$align || status=1; \
+	cat build/signoff/ci.log build/signoff/ci-align.log; \
+	exit $$status
 
 # def_splice.py on a hand-written DEF pair: the good pair splices, and a
 # moved cell or a held net that was routed again is refused
@@ -358,9 +367,9 @@ ci-early: place
 VIEW_DB       ?= $(ECO)/6_final.odb
 VIEW_GDS      := $(VIEW_DB:.odb=.gds)
 VIEW_SPEF     := $(VIEW_DB:.odb=.spef)
-VIEW_STAGE    := $(if $(filter $(ECO)/6_final.odb,$(VIEW_DB)),$(STAMPS)/eco.done,$(if $(filter $(RESULTS)/6_final.odb,$(VIEW_DB)),$(STAMPS)/finish.done))
+VIEW_STAGE    := $(if $(filter $(ALIGN)/6_final.odb,$(VIEW_DB)),$(STAMPS)/align.done,$(if $(filter $(ECO)/6_final.odb,$(VIEW_DB)),$(STAMPS)/eco.done,$(if $(filter $(RESULTS)/6_final.odb,$(VIEW_DB)),$(STAMPS)/finish.done)))
 VIEW_INPUTS   := $(VIEW_DB) $(VIEW_STAGE) flow/write_views.tcl
-VIEWS         := $(BUILD)/views
+VIEWS         ?= $(BUILD)/views
 VIEW_CORNERS  := slow typ fast
 VIEW_MODES    := func shift mbist
 VIEW_OPENROAD := openroad -no_splash -threads 2 -exit
@@ -536,17 +545,38 @@ check-floorplan-final: eco
 	  <(echo "read_db $(ECO)/6_final.odb; source scripts/check_floorplan.tcl") \
 	  || { echo "check-floorplan-final: FAIL"; exit 1; }
 
-# Every result is rebuilt from the sources before the full run, and
-# sign-off, the views and the own checks take the database of the
-# post-route ECO. The own checks run whatever sign-off's verdict, and
-# either failure fails.
+# Every result is rebuilt from the sources before the full run: release
+# 1.3's layout with its post-route ECO, and the alignment-loss ECO on
+# it. Each configuration is signed off on its own database, and the own
+# checks, the final floorplan check and the views' read-back run on
+# both. Both sign-off runs go side by side (the record file is locked
+# while each writes it). The own checks run whatever sign-off's
+# verdict, and any failure fails.
+ALIGN_OWN     := OWN_RESULTS=$(ALIGN) OWN_SIGNOFF=build/signoff/srp_align OWN_OUT=build/checks/align \
+                 OWN_DESIGN=eco/design.json SPARES_USED=$(ALIGN)/spares_used.txt
+ALIGN_VIEWS   := VIEW_DB=$(ALIGN)/6_final.odb VIEWS=$(BUILD)/views_align
+
+check-floorplan-align: align
+	@mkdir -p $(CHECKS)
+	SPARES_USED=$(ALIGN)/spares_used.txt $(OPENROAD) -log $(CHECKS)/floorplan_align.log \
+	  <(echo "read_db $(ALIGN)/6_final.odb; source scripts/check_floorplan.tcl") \
+	  || { echo "check-floorplan-align: FAIL"; exit 1; }
+
 signoff:
-	rm -rf $(BUILD) build/signoff/srp build/checks
+	rm -rf $(BUILD) build/eco build/signoff/srp build/signoff/srp_align build/checks
 	$(MAKE) eco views
+	$(MAKE) align eco-source
+	$(MAKE) views $(ALIGN_VIEWS)
 	status=0; \
-	$(SIGNOFF) -j 14 --record > build/signoff_srp.log 2>&1 || status=1; \
-	cat build/signoff_srp.log; \
+	$(SIGNOFF) -j 7 --record > build/signoff_srp.log 2>&1 & base=$$!; \
+	$(ALIGN_SIGNOFF) -j 7 --record > build/signoff_srp_align.log 2>&1 & align=$$!; \
+	wait $$base || status=1; \
+	wait $$align || status=1; \
+	cat build/signoff_srp.log build/signoff_srp_align.log; \
 	$(MAKE) own-checks $(RELEASE_OWN) || status=1; \
+	$(MAKE) own-checks $(ALIGN_OWN) || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
+	$(MAKE) check-floorplan-align || status=1; \
 	$(MAKE) read-views || status=1; \
+	$(MAKE) read-views $(ALIGN_VIEWS) || status=1; \
 	exit $$status

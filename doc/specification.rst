@@ -546,6 +546,80 @@ do not touch, every input on a tie cell and every output open, none inside
 a macro keep-out, every row within 550 um of a group, and the spare area
 between 0.5% and 2% of the other standard cells.
 
+6.5 Alignment-loss ECO
+----------------------
+
+Release 1.4 adds the ``align_lost`` flag of status bit 15 (interface,
+sections 3 and 6.3) in metal only, on the spare cells of release 1.3. In
+the RTL the flag is one register in the ingest unit, set by
+``accept & in_data[15] & slice_open`` and cleared by ``rst_n``, and the
+status word takes it as bit 15 through the existing snapshot registers.
+The base layers of release 1.3 are frozen, so the change is written as a
+patch of the RTL (``eco/rtl.patch``) and carried out by
+``flow/align_eco.tcl`` on the post-route ECO's database. The script finds
+each signal by its structure and checks it (the first bit through its
+buffers from ``in_data[15]``, the accept term as a NAND of ``in_valid``
+and ``in_ready`` with its inverter, the open-slice term as a NAND3 of
+NOR4s of the 12 beat-count bits), and takes for each cell the nearest free
+spare of its kind.
+
+The patch uses ten spare cells, listed in the table below. Groups are
+those that ``flow/align_eco.tcl`` chose on release 1.3's database.
+
+===================================  ===========  ======  ==============================================
+function                             kind         group   connection
+===================================  ===========  ======  ==============================================
+``u_ingest.align_mark_n``            ``nand2``    6       NAND of the first bit and accept
+``u_ingest.align_open_n``            ``inv``      6       inverse of the open-slice term
+``u_ingest.align_lost_n``            ``inv``      6       inverse of the flag
+``u_ingest.align_next``              ``o21ai``    6       next flag, ``!((mark_n | open_n) & lost_n)``
+``align_lost``                       ``sdfrbpq``  6       flag register
+``u_ring.status_bus[15]``            ``sdfrbpq``  20      held status bit, ``clk`` side of the crossing
+``u_ring.u_node.status_next[15]``    ``mux2``     18      load of the ring-side status bit on the take strobe
+``u_ring.u_node.status_q[15]``       ``sdfrbpq``  18      ring-side status bit
+``u_ring.u_node.ring_next_n[15]``    ``a21oi``    18      ``!(ring_capture & status_q[15] | old logic)``
+``u_ring.u_node.ring_next[15]``      ``inv``      18      new D input of ``ring_data[15]``
+===================================  ===========  ======  ==============================================
+
+The logic of ``ring_data[15]`` gives 0 while ``ring_capture`` is high,
+since bit 15 of the captured word was zero, so an OR of
+``ring_capture & status_q[15]`` into it is the capture mux. Each new
+register takes the clock, reset and scan connections of its neighbours,
+as the table below gives. Every flop joins a chain of its own clock after a
+chained neighbour on the same clock leaf, so that its shift paths see no
+skew, and the chain lengths grow by one each (chains 4 and 7).
+
+=========================  ============================  ===================================  ==========================
+register                   clock                         reset                                scan chain
+=========================  ============================  ===================================  ==========================
+``align_lost``             ``u_ingest.u_gate``, as the   ``clk_rst_n`` tree, as the beat      4, before
+                           beat counter                  counter                              ``beat_count[9]``
+``status_bus[15]``         ``u_ring.u_bridge.u_status``  tie-high, as the other held bits     4, before
+                           ``_gate``                                                          ``status_bus[4]``
+``status_q[15]``           ``ring_clk``, ungated         ring-side ``main_rst_n`` tree, as    7, before
+                                                         the other status bits                ``ring_data[26]``
+=========================  ============================  ===================================  ==========================
+
+The ingest clock gate is enabled by ``in_ready | beat_valid``, so it runs in
+every cycle in which a beat can be accepted, and the flag holds its value
+in the other cycles. The held status bit loads on the snapshot strobe with
+the other 31 bits, and the ring-side bit on the synchronized take strobe,
+so bit 15 crosses as the rest of the word does (section 4.2). In
+``test_mode`` the reset synchronizers are bypassed, and each new flop is
+on the same reset net as its neighbours, so scan sees the same reset on
+all of them.
+
+The new logic reads ``in_data[15]`` and ``in_valid``, whose input delay is
+3.7 ns. No registered copy of the first bit exists in the RTL, so the set
+term takes the port's buffered net at the ingest, where the counting gate
+takes it, and adds one NAND and one O21AI before the flop. No cell is
+added, removed, moved or resized, and no filler changes. The changed nets
+are routed with every other wire held (``flow/held_route.tcl``), with
+jumpers to a higher layer where a long new net would break the antenna
+rule, since a diode would be a new cell. ``flow/align_eco.tcl`` writes the
+used spares to ``spares_used.txt``, and the floorplan, scan, clock-tree
+and constraint checks take those as ordinary cells.
+
 7 Clock tree
 ============
 
