@@ -35,6 +35,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 
+.PHONY: hold-paths check-floorplan-align picture-align
 .PHONY: ci ci-signoff ci-early synth floorplan place cts grt route finish eco signoff own-checks own-rejects \
         ci-flow check-floorplan check-floorplan-rejects check-floorplan-final picture picture-routed timing routed-timing clock-report \
         gds lef liberty netlist spef sdc FORCE
@@ -294,6 +295,22 @@ timing: place
 	TIMING_STAGE=2_1_floorplan $(OPENROAD) -log $(CHECKS)/timing_floorplan.log flow/report_timing.tcl
 	TIMING_STAGE=3_3_place_gp $(OPENROAD) -log $(CHECKS)/timing_placed.log flow/report_timing.tcl
 
+# The five worst hold paths of each mode at the fast corner, on
+# sign-off's extraction of a routed database: $(HOLD_DB) with the
+# parasitics of $(HOLD_SIGNOFF)
+HOLD_DB      ?= $(ECO)/6_final.odb
+HOLD_SIGNOFF ?= build/signoff/srp
+HOLD_OUT     ?= $(CHECKS)/hold_$(notdir $(HOLD_SIGNOFF))
+
+hold-paths:
+	@mkdir -p $(HOLD_OUT)
+	@test -f $(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef || { echo "hold-paths: no fast extraction in $(HOLD_SIGNOFF)"; exit 1; }
+	for mode in func shift mbist; do \
+	  REPORT_DB=$(HOLD_DB) REPORT_SPEF=$(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef REPORT_MODE=$$mode \
+	    $(OPENROAD) -log $(HOLD_OUT)/hold_$$mode.log flow/report_hold.tcl || exit 1; \
+	done
+	@for mode in func shift mbist; do echo "mode $$mode"; sed -n '/Required   Actual/,/^$$/p' $(HOLD_OUT)/hold_$$mode.log; done
+
 # Insertion and skew of every flop and SRAM clock pin at both corners
 clock-report: cts
 	@mkdir -p $(CHECKS)
@@ -312,6 +329,12 @@ picture: place
 # The spare groups are ringed in red, each by its first tie cell
 picture-routed: eco
 	PICTURE_MARK='spare_*_tie_0' python3 flow/picture.py $(ECO)/6_final.def $(BUILD)/srp_routed.png $(LEFS)
+
+# The spare groups are ringed in red, and the spares that the
+# alignment-loss ECO used in blue
+picture-align: align
+	PICTURE_MARK='spare_*_tie_0' PICTURE_MARK_FILE=$(ALIGN)/spares_used.txt \
+	  python3 flow/picture.py $(ALIGN)/6_final.def $(BUILD)/srp_align.png $(LEFS)
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -579,4 +602,7 @@ signoff:
 	$(MAKE) check-floorplan-align || status=1; \
 	$(MAKE) read-views || status=1; \
 	$(MAKE) read-views $(ALIGN_VIEWS) || status=1; \
+	$(MAKE) hold-paths HOLD_DB=$(ECO)/6_final.odb HOLD_SIGNOFF=build/signoff/srp || status=1; \
+	$(MAKE) hold-paths HOLD_DB=$(ALIGN)/6_final.odb HOLD_SIGNOFF=build/signoff/srp_align || status=1; \
+	$(MAKE) picture-align || status=1; \
 	exit $$status

@@ -28,6 +28,12 @@ changed specification, with the requirements and the power breakdown of
 release 1.2, was read by one more reader who had no part in it, who also
 ran one- and two-cell cases in OpenROAD and OpenSTA, and that reading added
 TR-1 to TR-7.
+Release 1.4 adds the alignment-loss flag in metal only on release 1.3's
+spare cells. The requirements, the changed interface and specification,
+the ECO plan of specification section 6.5, the RTL patch and the ECO
+script were read by one more reader who had no part in them, who also ran
+sign-off's crossing check and timing in OpenROAD on a development build
+of the ECO, and that reading added AL-1 to AL-4.
 The tests named below are runs of the testbench (``+test=NAME``) or steps of
 the flow, and section 3 states which of them have run.
 
@@ -137,6 +143,19 @@ TR-6   medium    The setup goal of +0.15 ns rests on the issue bus;     No chang
                  releases 1.1 and 1.2.
 TR-7   low       Section 7.1 gave leaf delays of buffers that a 50 ps   Section 7.1 gives each size's load at the target from    tree-cell table of the clock
                  target cannot pick for a leaf of 20 to 40 fF.          the slow Liberty.                                        report
+AL-1   high      Bit 15 of the held status word is a spare flop whose   The ECO's configuration names the held word by its       sign-off ``crossings`` of
+                 output net is ``u_ring.status_bus[15]``, so the        output nets (``u_ring.status_bus``) beside the           ``srp_align``
+                 qualified entry ``u_ring.u_bridge.status_bus``         instances.
+                 missed it and ``crossings`` failed in every mode.
+AL-2   high      The ECO's bench and model patches were still empty,    The model and bench patches set marked beats at counts   ``align`` runs of the ECO's
+                 so no test set a marked beat at a count other than     1, 4,095 and random ones and read bit 15 through the     bench, ``mutants`` of
+                 0, bit 15 was checked as 0, and a mutant that never    ring, with the cases of the change at count 0, a         ``srp_align``
+                 sets the flag would survive.                           mid-slice ``rst_n``, a ring reset and ``in_ready`` low.
+AL-3   medium    Section 6.5 said each used chain grows by one flop,    Section 6.5 gives chain 4 two new flops (784) and        own scan shift check of the
+                 but chain 4 takes the flag and the held bit.           chain 7 one (122).                                       ECO's netlist
+AL-4   low       Section 6.5 said the new flops' shift paths see no     Section 6.5 says the link into each new flop shares its  sign-off hold in ``shift``
+                 skew, but the link out of each one reaches the leaf    leaf and the link out keeps the skew of the link it
+                 of the register that its predecessor fed.              replaced.
 =====  ========  =====================================================  =======================================================  ===============================
 
 3 Status

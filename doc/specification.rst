@@ -586,8 +586,10 @@ since bit 15 of the captured word was zero, so an OR of
 ``ring_capture & status_q[15]`` into it is the capture mux. Each new
 register takes the clock, reset and scan connections of its neighbours,
 as the table below gives. Every flop joins a chain of its own clock after a
-chained neighbour on the same clock leaf, so that its shift paths see no
-skew, and the chain lengths grow by one each (chains 4 and 7).
+chained neighbour on the same clock leaf, so the link into it sees no
+skew, and the link out of it goes to the register that its predecessor
+fed before, on the leaf that the old link reached. Chain 4 takes two new
+flops and grows to 784 flops, and chain 7 takes one and grows to 122.
 
 =========================  ============================  ===================================  ==========================
 register                   clock                         reset                                scan chain

@@ -32,9 +32,9 @@ while not layer.at_end():
     properties.visible = names.get(properties.layer_index()) in shown
     layer.next()
 
-# Cells named by PICTURE_MARK (patterns, comma separated) or listed in
-# PICTURE_MARK_FILE get a red ring
-# of 40 um, since a single cell is below a pixel at this scale
+# Cells named by PICTURE_MARK (patterns, comma separated) get a red
+# ring and cells listed in PICTURE_MARK_FILE a blue one, of 40 um, since
+# a single cell is below a pixel at this scale
 marks = [pattern for pattern in os.environ.get("PICTURE_MARK", "").split(",") if pattern]
 listed = set()
 if os.environ.get("PICTURE_MARK_FILE"):
@@ -45,33 +45,41 @@ if marks or listed:
     text = open(def_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    ring = layout.layer(db.LayerInfo(1000, 0, "MARK"))
+    rings = {"MARK": (layout.layer(db.LayerInfo(1000, 0, "MARK")), 0xff0000, 20),
+             "USED": (layout.layer(db.LayerInfo(1001, 0, "USED")), 0x0000ff, 14)}
     top = layout.top_cell()
-    half = int(20 * layout.dbu ** -1)
     width_ring = int(3 * layout.dbu ** -1)
-    count = 0
+    count = {"MARK": 0, "USED": 0}
     for name, x, y in re.findall(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
         name = name.replace("\\", "")
-        if name in listed or any(fnmatch.fnmatchcase(name, pattern) for pattern in marks):
+        kinds = []
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in marks):
+            kinds.append("MARK")
+        if name in listed:
+            kinds.append("USED")
+        for kind in kinds:
+            layer_index, colour, size = rings[kind]
+            half = int(size * layout.dbu ** -1)
             cx = int(int(x) / units / layout.dbu)
             cy = int(int(y) / units / layout.dbu)
             outer = db.Region(db.Box(cx - half, cy - half, cx + half, cy + half))
             inner = db.Region(db.Box(cx - half + width_ring, cy - half + width_ring,
                                      cx + half - width_ring, cy + half - width_ring))
-            top.shapes(ring).insert(outer - inner)
-            count += 1
-    print(f"marked {count} cells")
+            top.shapes(layer_index).insert(outer - inner)
+            count[kind] += 1
+    print(f"marked {count['MARK']} cells by pattern and {count['USED']} listed cells")
     view.add_missing_layers()
-    shown.add("MARK")
+    shown.update(rings)
     layer = view.begin_layers()
     while not layer.at_end():
         properties = layer.current()
-        if properties.layer_index() == ring:
-            properties.visible = True
-            properties.fill_color = 0xff0000
-            properties.frame_color = 0xff0000
-            properties.dither_pattern = 0
-            view.set_layer_properties(layer, properties)
+        for layer_index, colour, size in rings.values():
+            if properties.layer_index() == layer_index:
+                properties.visible = True
+                properties.fill_color = colour
+                properties.frame_color = colour
+                properties.dither_pattern = 0
+                view.set_layer_properties(layer, properties)
         layer.next()
 
 view.set_config("background-color", "#ffffff")

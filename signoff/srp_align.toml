@@ -98,9 +98,10 @@ scheme = "qualified"
 from   = ["u_ring.u_node.held_threshold", "u_ring.u_node.held_pick_limit", "u_ring.u_node.held_valid", "u_ring.u_node.held_bist_run"]
 reason = "held setup bus, captured when the synchronized request toggle changes"
 
+# Bit 15 of the held word is a spare flop, known by its output net
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.u_bridge.status_bus"]
+from   = ["u_ring.u_bridge.status_bus", "u_ring.status_bus"]
 reason = "held status snapshot, captured when the synchronized status toggle changes"
 
 # ------------------------------------------------------------------
@@ -123,7 +124,7 @@ start  = "build/flow/results/ihp-sg13g2/srp/eco/6_final.odb"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline"]
 reason = "the alignment-loss flag is made in metal only on the spare cells of release 1.3"
 
-# From the plan (specification, section 6.5): the nets of nine spare
+# From the plan (specification, section 6.5): the nets of ten spare
 # cells, the tie nets that they leave, their clock, reset and scan
 # nets and the three broken scan links
 [[goal]]
