@@ -296,20 +296,27 @@ timing: place
 	TIMING_STAGE=3_3_place_gp $(OPENROAD) -log $(CHECKS)/timing_placed.log flow/report_timing.tcl
 
 # The five worst hold paths of each mode at the fast corner, on
-# sign-off's extraction of a routed database: $(HOLD_DB) with the
-# parasitics of $(HOLD_SIGNOFF)
+# sign-off's extraction of a routed database ($(HOLD_DB) with the
+# parasitics of $(HOLD_SIGNOFF)), and at both corners the paths through
+# the cells listed in $(HOLD_THROUGH), if given
 HOLD_DB      ?= $(ECO)/6_final.odb
 HOLD_SIGNOFF ?= build/signoff/srp
+HOLD_THROUGH ?=
 HOLD_OUT     ?= $(CHECKS)/hold_$(notdir $(HOLD_SIGNOFF))
+HOLD_SPEF_slow := slow_1p08V_125C.spef
+HOLD_SPEF_fast := fast_1p32V_m40C.spef
 
 hold-paths:
 	@mkdir -p $(HOLD_OUT)
-	@test -f $(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef || { echo "hold-paths: no fast extraction in $(HOLD_SIGNOFF)"; exit 1; }
-	for mode in func shift mbist; do \
-	  REPORT_DB=$(HOLD_DB) REPORT_SPEF=$(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef REPORT_MODE=$$mode \
-	    $(OPENROAD) -log $(HOLD_OUT)/hold_$$mode.log flow/report_hold.tcl || exit 1; \
+	@test -f $(HOLD_SIGNOFF)/parasitics/$(HOLD_SPEF_fast) || { echo "hold-paths: no fast extraction in $(HOLD_SIGNOFF)"; exit 1; }
+	for corner in fast $(if $(HOLD_THROUGH),slow); do \
+	  for mode in func shift mbist; do \
+	    REPORT_DB=$(HOLD_DB) REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_THROUGH=$(HOLD_THROUGH) \
+	      REPORT_SPEF=$(HOLD_SIGNOFF)/parasitics/$$(test $$corner = fast && echo $(HOLD_SPEF_fast) || echo $(HOLD_SPEF_slow)) \
+	      $(OPENROAD) -log $(HOLD_OUT)/$${corner}_$$mode.log flow/report_hold.tcl || exit 1; \
+	  done; \
 	done
-	@for mode in func shift mbist; do echo "mode $$mode"; sed -n '/Required   Actual/,/^$$/p' $(HOLD_OUT)/hold_$$mode.log; done
+	@for mode in func shift mbist; do echo "mode $$mode"; sed -n '/Required   Actual/,/^$$/p' $(HOLD_OUT)/fast_$$mode.log | head -40; done
 
 # Insertion and skew of every flop and SRAM clock pin at both corners
 clock-report: cts
@@ -537,12 +544,14 @@ view-rejects: $(VIEWS)/srp.lef $(VIEWS)/srp_slow.lib $(READ_DIR)/sta_func_slow.l
 
 # From the views, sign-off's solve and benches and the own checks of
 # one run; VIEW_RUN names that run in every table
-VIEW_RUN     ?= 9
-VIEW_SIGNOFF ?= build/signoff/srp
+VIEW_RUN       ?= 9
+VIEW_SIGNOFF   ?= build/signoff/srp
+VIEW_CHECKS    ?= build/checks
+VIEW_FLOORPLAN ?= $(CHECKS)/floorplan_final.log
 
 view-tables: $(VIEWS)/srp.lef $(VIEW_MODES:%=$(VIEWS)/srp_%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/srp_%.lib) flow/view_tables.py
 	python3 flow/view_tables.py --run $(VIEW_RUN) --views $(VIEWS) --signoff $(VIEW_SIGNOFF) \
-	  --checks build/checks --floorplan $(CHECKS)/floorplan_final.log --out doc/tables
+	  --checks $(VIEW_CHECKS) --floorplan $(VIEW_FLOORPLAN) --out doc/tables
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -603,6 +612,7 @@ signoff:
 	$(MAKE) read-views || status=1; \
 	$(MAKE) read-views $(ALIGN_VIEWS) || status=1; \
 	$(MAKE) hold-paths HOLD_DB=$(ECO)/6_final.odb HOLD_SIGNOFF=build/signoff/srp || status=1; \
-	$(MAKE) hold-paths HOLD_DB=$(ALIGN)/6_final.odb HOLD_SIGNOFF=build/signoff/srp_align || status=1; \
+	$(MAKE) hold-paths HOLD_DB=$(ALIGN)/6_final.odb HOLD_SIGNOFF=build/signoff/srp_align \
+	  HOLD_THROUGH=$(ALIGN)/spares_used.txt || status=1; \
 	$(MAKE) picture-align || status=1; \
 	exit $$status

@@ -28,9 +28,13 @@ generated from that run's views, sign-off reports and own checks, and
 
 The Makefile writes the hand-off views listed in the table below into
 ``build/flow/views``. ``make views`` builds them all. Every view is taken
-from one routed database, named by ``VIEW_DB`` (by default the flow's
-``6_final.odb``), together with the GDS and SPEF that the flow wrote beside
-it. None of them is committed.
+from one routed database, named by ``VIEW_DB`` (by default the post-route
+ECO's ``6_final.odb`` of release 1.3), together with the GDS and SPEF that
+the flow wrote beside it. The views of release 1.4 come from the database
+of the alignment-loss ECO, ``make views
+VIEW_DB=build/flow/results/ihp-sg13g2/srp/align/6_final.odb
+VIEWS=build/flow/views_align``, which ``make signoff`` runs. Both releases
+have the same pins, abstract and outline. None of the views is committed.
 
 ============  ====================================  ================  ===================================================
 view          files                                 make target       content
@@ -204,6 +208,17 @@ both words are given in the interface specification, sections 6.2 and 6.3.
 While ``rst_n`` is low the status word reads 0. ``running`` (bit 1) is set
 once the clear pass and the setup transfer after reset are done.
 
+Release 1.4 gives bit 15 of the status word a meaning. ``align_lost`` is
+set when the block accepts a beat whose ``first`` bit is set inside an
+open slice (beat counts 1 to 4,095), and only ``rst_n`` clears it. The
+marked beat is still counted as an ordinary beat of that slice, so the
+slice's result words are those of the beats as delivered, and the
+sequencer should treat the slice, and the read behind it, as suspect. A
+ring reset alone does not clear the flag. Releases 1.1 to 1.3 read bit 15
+as zero, so a sequencer that compares the whole status word with a fixed
+value (for example 0x0000000b after BIST, section 9) must mask bit 15 or
+act on it.
+
 9 Memory BIST
 =============
 
@@ -274,5 +289,12 @@ disconnects the inputs that it uses from the tie nets and routes them and
 the outputs in metal. The cells are fixed and marked do not touch, and the
 flop is on no scan chain, so a fix that uses it as a register adds it to
 the shift test of the fix.
+
+Release 1.4 uses ten of the 680 spare cells, in groups 6, 18 and 20 (the
+flops of all three, four gates of group 6 and three of group 18), for the
+alignment-loss flag (specification, section 6.5). The other 37 groups are
+complete and unused, and groups 6, 18 and 20 keep their unused gates and
+their buffer. The used cells are listed in ``spares_used.txt`` beside the
+ECO's database.
 
 .. include:: tables/spares.inc

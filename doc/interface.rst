@@ -93,6 +93,11 @@ Its records are counted, and no result word, cycle count or other status bit
 changes. A beat accepted at count 0 never sets the flag, with or without the
 bit, so the realignment after a reset in mid-slice leaves it clear. Only a
 beat that is accepted (``in_valid`` and ``in_ready`` high) can set it.
+The flag does not see every loss of alignment. A slice that lacks its
+marked first beat, or an extra beat after beat 4,095, arrives at count 0
+and is dropped as before, and a short slice is flagged only when the next
+marked beat arrives inside it, which that slice then takes as its own
+beat.
 
 Every record counts, including back-to-back records of one bin in one lane.
 A lane count cannot overflow, since a lane takes at most 4,096 records a

@@ -195,6 +195,63 @@ run                pick-limit case
 ``backpressure``   limit 3 at threshold 0 (seed 1) and limit 2 (seed 2) under the stalls
 =================  ==========================================================================
 
+1.5 Alignment loss
+------------------
+
+The bench of release 1.4 is the frozen bench with ``eco/tb.patch``
+applied (``make eco-source``), and the model needs no change, since the
+bench computes the expected status word itself. The bench sets its
+expected ``align_lost`` when it sees a beat with the ``first`` bit accepted
+at a count other than 0, clears it when ``rst_n`` falls, and compares bit
+15 in every status read with the same allowance of 13 ``ring_clk`` cycles
+that it gives the slice counter. Every run therefore expects 0 unless it
+marks a beat inside a slice, the sustained workload included.
+
+The alignment cases run at the end of both ``reset_clk`` runs, because
+sign-off takes at most 12 bench runs and the list has 12, and they can be
+run alone as ``+test=align``. The source offers beats with ``in_valid``
+high 85% of the time. Each marked beat carries four records of class 0 and
+four of class 1 in valley 13, which is empty otherwise, and the threshold
+is 1, so a marked beat that is not counted changes the words of its slice.
+The cases are listed in the table below, in the order in which they run.
+
+========================================  ==================================================
+case                                      expected
+========================================  ==================================================
+BIST requested in mid-slice, the next     flag 0 through the drain and the BIST
+slice's marked first beat offered while
+``in_ready`` is low
+marked beat at count 1                    flag 1, BIST status bits unchanged
+``ring_rst_n`` alone                      the first capture after it and a later read give 1
+idle BIST with the flag set               flag stays 1
+``rst_n``                                 flag 0, and a capture while ``rst_n`` is low reads
+                                          the whole word as 0
+beat 4,095 marked, then the next          flag 1 from beat 4,095; the next beat opens a
+slice's first beat marked or not          slice (marked) or is dropped (unmarked)
+marked beat at a random count             flag 1, words of the slice as the model gives
+``rst_n`` in mid-slice, source going on   flag stays 0 through the realignment
+14 captures, 1 to 14 ``ring_clk``         0 or 1 within the allowance, 1 after it
+cycles after a fresh marked beat
+final ordinary slice                      words as the model gives
+========================================  ==================================================
+
+The alignment cases were seen to fail on altered copies of the patched RTL,
+built with Verilator, which are listed in the table below. One alteration
+is not seen at the ports, and it is listed in section 4.
+
+================================================  ===============================================
+alteration                                        runs that fail
+================================================  ===============================================
+flag also set at count 0                          ``workload`` and the alignment cases
+flag not held                                     alignment cases, at the beat at count 1
+``ring_rst_n`` clears the flag                    alignment cases, after the ring reset
+records of the marked beat dropped                alignment cases, words of valley 13
+accept term stuck at 1                            alignment cases
+``in_data[15]`` stuck at 1 in the set term        ``workload`` and the alignment cases
+flag without reset                                alignment cases, after ``rst_n``
+``in_valid`` in place of the accept term          none
+================================================  ===============================================
+
 2 Results
 =========
 
@@ -389,3 +446,15 @@ The following weaknesses are known and not covered by any run:
 - A torn held word that pairs a new threshold with an old pick limit
   (design review, PL-3) needs an asynchronous reset inside a clock edge
   and is not simulated.
+- The set term of ``align_lost`` is not seen to need ``in_ready``: a copy
+  that sets the flag on ``in_valid`` alone passes every run, because
+  ``in_ready`` is low only at count 0 (interface, section 7.1), where no
+  beat sets the flag. Sign-off's ``equiv`` check compares the ECO's layout
+  with the patched RTL, which has the accept term.
+- The mutants check draws 50 mutants from the whole RTL, and in its run on
+  the patched RTL no mutant fell in the alignment logic, so the mutants
+  figures say nothing about it. The altered copies above stand in.
+- The flag sees only a marked beat inside an open slice. A slice that
+  lacks its marked beat, or an extra beat after beat 4,095, lands at count
+  0 and is dropped without a sign, and a short slice is flagged only when
+  the next slice's marked beat falls inside it (interface, section 3).
