@@ -202,3 +202,14 @@ of 0.499 ns at the slow corner (TR-5), and the constraint check of CI,
 the own scan check and the own clock-tree check counted the spare flops
 apart (TR-1 to TR-3). The second path family of TR-6 reads +0.513 ns.
 The spare reject case ran in CI (TR-4).
+
+Run 28, the clean-checkout ``make signoff`` of release 1.4 (commit
+3efef96), ran with the fixes of AL-1 to AL-4 in place. Sign-off of the
+ECO's configuration passed all 30 checks that apply: ``crossings``
+passed with the held word named by its output nets (AL-1), and
+``bench``, ``gatesim`` and ``mutants`` passed on the patched RTL and
+bench, whose alignment cases run at the end of both ``reset_clk`` runs
+(AL-2). The own scan check of the ECO's netlist traced chain 4 at 784
+flops and chain 7 at 122 and shifted every chain (AL-3), and hold in
+``shift`` passed at every corner (AL-4). No finding of the alignment-loss
+review is open.

@@ -21,7 +21,11 @@ soft-read placement engine: specification*).
 
 Every figure below names the run that produced it. The figure tables are
 generated from that run's views, sign-off reports and own checks, and
-``make view-tables VIEW_RUN=N`` writes them again for run N.
+``make view-tables VIEW_RUN=N`` writes them again for run N. The tables
+of this release come from the ECO's views and checks of run 28
+(``make view-tables VIEW_RUN=28 VIEWS=build/flow/views_align
+VIEW_SIGNOFF=build/signoff/srp_align VIEW_CHECKS=build/checks/align
+VIEW_FLOORPLAN=build/flow/checks/floorplan_align.log``).
 
 2 Views
 =======
@@ -122,15 +126,15 @@ clock latency and have no hold check.
 
 .. include:: tables/budgets.inc
 
-The read-back of run 27 timed the final netlist of release 1.3 with its
+The read-back of run 28 timed the final netlist of release 1.4 with its
 extracted parasitics and the hand-off SDC of each mode. It gave sign-off's
 worst slacks: setup +0.431 ns at the slow corner in ``func`` and
 ``mbist``, and hold +0.037 ns at the fast corner in every mode. Sign-off
 picks the reference pins of the port budgets at each corner anew, while
 the hand-off SDC keeps those of the slow corner. In release 1.2 (run 26)
 that left the read-back's worst hold at the fast corner 0.021 ns below
-sign-off's, at an input port. In run 27 the two worst hold slacks are
-equal; the paths behind them were not compared.
+sign-off's, at an input port. In runs 27 and 28 the two worst hold slacks
+are equal; the paths behind them were not compared.
 
 6 Power
 =======
@@ -140,11 +144,12 @@ feeds the macros' ``VDDARRAY!``. Each rail has five taps on TopMetal1,
 alternating between the north and south edges, where the chip's TopMetal2
 straps must land. The block draws nothing on TopMetal2.
 
-At full load, typical corner, the block drew 102.3 mW in sign-off's power
-check of run 27: 36.0 mW in its standard cells and 66.3 mW in the macros,
-an estimate from the SRAM's Liberty model. The own power check of the same
-run gave 3.69 mW for the standard cells at idle with the clocks running,
-and 14.30 mW and 25.35 mW with only ingest or only search running.
+At full load, typical corner, the block drew 102.4 mW in sign-off's power
+check of run 28 (release 1.4): 36.0 mW in its standard cells and 66.3 mW
+in the macros, an estimate from the SRAM's Liberty model. The own power
+check of the same run gave 3.70 mW for the standard cells at idle with
+the clocks running, and 14.31 mW and 25.36 mW with only ingest or only
+search running.
 
 .. include:: tables/taps.inc
 
@@ -251,8 +256,8 @@ bits     field          meaning
 After a passing test on an idle block the status word reads 0x0000000b
 (``setup_valid``, ``running`` and ``bist_done``), as in the bench figures
 of section 7. Memory BIST passed on all
-ten macros in the final netlist of run 27 (release 1.3) in sign-off's
-gate-level simulation.
+ten macros in the final netlists of run 28 (releases 1.3 and 1.4) in
+sign-off's gate-level simulation.
 
 10 Scan
 =======
@@ -270,9 +275,10 @@ bypasses the reset synchronizers, and low in functional operation.
 test enable, and ``scan_en`` low selects capture. One load takes as many
 cycles as the longest chain. The ``shift`` mode times both clocks at 40 ns
 with ``scan_en`` free, so capture cycles at the shift clock are timed as
-well. The own scan check of run 27 shifted 256 bits through every chain of
-the routed netlist of release 1.3 at 40 ns without an error (1,040
-cycles).
+well. The own scan check of run 28 shifted 256 bits through every chain of
+the routed netlist of release 1.4 at 40 ns without an error (1,040
+cycles). Release 1.4 adds two flops to chain 4 and one to chain 7
+(specification, section 6.5).
 
 11 Spare cells
 ==============

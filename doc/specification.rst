@@ -528,7 +528,7 @@ and clear of the macro keep-outs and of the placement blockages of the
 clock trunk and the channel mouths. Every point of every row then lies
 within about 310 um of a group, counted east-west plus north-south, except
 the 45 um rows beside the clock trunk's blockage, which are too narrow for
-a group and lie up to 520 um from one. The spare cells are placed fixed
+a group and lie up to 522 um from one. The spare cells are placed fixed
 and marked do not touch, so placement, repair, resizing and the post-route
 ECO leave them as they are. They add about 0.19 points of utilization,
 which is counted with them (section 6.1).

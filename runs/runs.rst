@@ -90,6 +90,10 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
 27   8048832     release 1.3,        +0.431    0.00       +0.037    0         0      45,502 cells, 757,976 um2,        ``r16_respin.rst``,
      (1.3)       SIGNOFF PASS                                                        51.16%, 40 spare groups,          ``r12_power.rst``
                                                                                      tree sized by load
+28   3efef96     release 1.3 and     +0.431    0.00       +0.037    0         0      45,502 cells, 757,976 um2,        ``r17_align.rst``
+     (1.4)       the alignment-loss                                                  51.16%, 10 spare cells used,
+                 ECO, both SIGNOFF                                                   0 cells added, 38 nets
+                 PASS                                                                rerouted
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with
@@ -112,4 +116,8 @@ both configurations; their DRC count is the kit deck's on the ECO's
 database, and their timing the ECO sign-off's. Run 27 is ``make signoff``
 from a clean checkout of commit 8048832, the new base of release 1.3 with
 the pick limit in its RTL; its figures are sign-off's on the post-route
-ECO's database.
+ECO's database. Run 28 is ``make signoff`` from a clean checkout of
+commit 3efef96, which rebuilt release 1.3 and made the alignment-loss ECO
+on its post-route ECO's database, with ``signoff run --release`` on both
+configurations; its figures are sign-off's on the alignment-loss ECO's
+database, whose DRC count is the kit deck's.

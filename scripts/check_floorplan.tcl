@@ -558,10 +558,22 @@ dict for {group labels} $groups {
 # first cell must lie within the reach, counted east-west plus
 # north-south. The rows beside the clock trunk's blockage are 45 um
 # wide, too narrow for a group, and lie farthest from one.
+# A group's first cell is its westmost, whatever order the database
+# keeps its cells in (a database read back from DEF keeps another)
+proc group_corner {group labels} {
+  set corner {}
+  foreach label $labels {
+    set box [[[ord::get_db_block] findInst "spare_${group}_$label"] getBBox]
+    if {$corner eq "" || [$box xMin] < [lindex $corner 0]} {
+      set corner [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $corner
+}
+
 set centres {}
 dict for {group labels} $groups {
-  set box [[$block findInst "spare_${group}_[lindex $labels 0]"] getBBox]
-  lappend centres [list [$box xMin] [$box yMin]]
+  lappend centres [group_corner $group $labels]
 }
 set worst_reach 0
 set worst_spot  ""
@@ -582,8 +594,8 @@ foreach row [$block getRows] {
 }
 
 foreach group [lsort -integer [dict keys $groups]] {
-  set box [[$block findInst "spare_${group}_[lindex [dict get $groups $group] 0]"] getBBox]
-  puts "spare group $group at [um [$box xMin]] [um [$box yMin]]"
+  lassign [group_corner $group [dict get $groups $group]] corner_x corner_y
+  puts "spare group $group at [um $corner_x] [um $corner_y]"
 }
 
 set logic_area [expr {$cell_area - $spare_area}]
