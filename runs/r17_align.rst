@@ -246,7 +246,10 @@ the held word, ``drc`` and ``lvs`` on the ECO's GDS, ``bench``,
 ``gatesim`` (memory BIST on all ten macros in the ECO's final netlist),
 ``mutants`` and ``coverage`` on the patched RTL, and the six goals.
 ``rtl`` rests 3 of 19,760 compare points on random cycles, as in release
-1.3. The own checks of the ECO's database all passed. They are listed in
+1.3. On the same build, ``signoff run --release`` gave ``SIGNOFF PASS
+srp: 30 passed`` (08:11 to 08:48) and ``SIGNOFF PASS srp_align: 31
+passed`` (08:36 to 09:54), with ``record`` passing on both. The own
+checks of the ECO's database all passed. They are listed in
 the table below.
 
 =======================  ======================================================================

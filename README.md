@@ -30,10 +30,9 @@ of commit 3efef96 with an empty home (05:41 to 09:13), rebuilt release
 1.3's database, made the ECO on it and gave `SIGNOFF PASS srp: 29
 passed` and `SIGNOFF PASS srp_align: 30 passed` (figures of both recorded
 in `runs/signoff.csv`), and every own check passed on both databases.
-On the same build, `signoff run signoff/srp.toml --release` gave
-`SIGNOFF PASS srp: 30 passed`, with `record` passing against that file;
-the same run on `signoff/srp_align.toml` had not finished when this was
-written. The commits after 3efef96 change documents, records, reporting
+On the same build, `signoff run --release` gave `SIGNOFF PASS srp: 30
+passed` and `SIGNOFF PASS srp_align: 31 passed`, with `record` passing
+against that file on both. The commits after 3efef96 change documents, records, reporting
 targets and the corner by which the floorplan check places a spare
 group, not the flow's inputs. The run record is `runs/r17_align.rst`.
 
