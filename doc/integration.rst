@@ -169,17 +169,21 @@ releases each through its own synchronizers. Power-up follows these steps.
 
 1. Start ``clk`` and ``ring_clk`` and keep them running.
 2. Hold ``rst_n`` and ``ring_rst_n`` low for at least 160 ns each.
-3. Release both, in either order.
+3. Release both, in either order. Keep ``ring_capture``, ``ring_shift`` and
+   ``ring_update`` low for the first two ``ring_clk`` edges after
+   ``ring_rst_n`` rises.
 4. Write the setup word through the ring (section 8), or leave the defaults.
+   A word with ``bist_run`` set is dropped if its update comes too soon
+   after ``rst_n`` rises (interface specification, section 9.3).
 5. Wait for ``in_ready``. The next accepted beat must be the first beat of
    a slice.
 
 After ``rst_n`` is released the block clears its eight lanes (480 cycles)
 and asks the ring for a setup transfer. ``in_ready`` rises when both are
 done, at most 520 cycles of ``clk`` after the later release, which is
-4.33 us. A ring reset alone leaves the ``clk`` domain running and gives the
-engine the default setup from the next slice whose search starts after the
-transfer.
+4.33 us, unless a BIST request lands before that. Section 9 then applies. A
+ring reset alone leaves the ``clk`` domain running and gives the engine the
+default setup from the next slice whose search starts after the transfer.
 
 .. include:: tables/bench.inc
 
@@ -201,17 +205,14 @@ pass.
 3. Assert ``ring_update`` for one cycle to copy the node into the setup
    register.
 
-The setup word holds the acceptance threshold in bits 15:0 (default
-0x0400), ``bist_run`` in bit 16 and ``pick_limit`` in bits 18:17 (default 0,
-four picks a valley; 1 to 3 limit each valley to that many accepted picks).
+The setup word holds the acceptance threshold in bits 15:0 (default 0x0400),
+``bist_run`` in bit 16 and ``pick_limit`` in bits 18:17 (default 0, four
+picks a valley; 1 to 3 limit each valley to that many accepted picks).
 Release 1.1 has no ``pick_limit`` and ignores bits 18:17; releases 1.2 and
-1.3 keep the same setup word. Bits 31:19 are
-reserved and must be written as zero. A written word reaches the ``clk``
-domain within 8 cycles of ``ring_clk``, and a change in the ``clk`` domain
-appears in the status word within 12 cycles of ``ring_clk``. The fields of
-both words are given in the interface specification, sections 6.2 and 6.3.
-While ``rst_n`` is low the status word reads 0. ``running`` (bit 1) is set
-once the clear pass and the setup transfer after reset are done.
+1.3 keep the same setup word. Bits 31:19 are reserved and must be written as
+zero. The fields of both words, how soon a written word reaches the ``clk``
+domain and how soon the status word follows the ``clk`` domain are given in
+the interface specification, sections 6.2 and 6.3.
 
 Release 1.4 gives bit 15 of the status word a meaning. ``align_lost`` is
 set when the block accepts a beat whose ``first`` bit is set inside an
@@ -240,8 +241,18 @@ requested through the ring and needs no test pin.
    the next beat must be the first beat of a slice.
 
 ``bist_run`` acts once and is cleared by the ring node, so a second test
-needs a new write with the bit set. The memory contents are lost. The
-result bits of the status word are listed in the table below.
+needs a new write with the bit set. The memory contents are lost.
+
+A reset can drop a request whose transfer has not landed (interface
+specification, section 9.3). The sequencer sees this as ``bist_busy`` clear
+in a status word captured at least 24 cycles of ``ring_clk`` after the
+update, and after ``ring_rst_n`` rises if that is later (12 cycles for the
+transfer and 12 for the status word), and then writes the request again. A
+request that was taken keeps ``bist_busy`` set for much longer than that,
+because the March C- test alone makes ten accesses to each of the 512 words
+of a macro, more than 5,000 cycles of ``clk``.
+
+The result bits of the status word are listed in the table below.
 
 =======  =============  ===========================================================
 bits     field          meaning

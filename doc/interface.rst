@@ -57,9 +57,9 @@ port               dir    width  clock         function
 A transfer takes place on a rising edge of ``clk`` at which both valid and
 ready are high. ``in_ready``, ``out_valid`` and ``out_data`` are driven
 straight from registers. While ``out_valid`` is high and ``out_ready`` low,
-``out_data`` holds its value. The source may change ``in_data`` and lower
-``in_valid`` at any edge. In functional operation ``test_mode`` and
-``scan_en`` are low.
+``out_valid`` stays high and ``out_data`` holds its value. The source may
+change ``in_data`` and lower ``in_valid`` at any edge. In functional
+operation ``test_mode`` and ``scan_en`` are low.
 
 3 Cell records
 ==============
@@ -179,10 +179,13 @@ limit. The limit is four picks when ``pick_limit`` (section 6.2) is 0, and
 ``pick_limit`` picks when it is 1, 2 or 3.
 
 The threshold and ``pick_limit`` are copied together, once, when the search
-of a slice starts, and that copy serves all 15 valleys of the slice. A setup
-transfer that lands later applies from the next slice whose search starts
-after it. A transfer that lands in the cycle in which the search of a slice
-starts applies from the next slice too.
+of a slice starts, and that copy serves all 15 valleys of the slice. The
+search of a slice starts 489 cycles after its last beat is accepted, or
+later while the search of the slice before is still running or the merge
+waits for its store (section 7.3). A setup transfer that lands later applies
+from the next slice whose search starts after it. A transfer that lands in
+the cycle in which the search of a slice starts applies from the next slice
+too.
 
 5 Result words
 ==============
@@ -216,9 +219,10 @@ terminator follows the accepted picks and carries ``last_valley``. The last
 word of valley 14 carries ``last_slice``. A slice therefore gives between
 15 and 15 x L words, where L is the pick limit (4 with ``pick_limit`` = 0),
 and every valley ends with exactly one word that has ``last_valley`` set. The boundary 0 in a
-terminator is no offset and must not be applied. An empty valley, or one
-that gives no gain of at least the threshold, gives one terminator with
-``pick`` = 0.
+terminator is no offset and must not be applied. A valley with no gain of
+at least the threshold, such as an empty valley at a threshold above 0,
+gives one terminator with ``pick`` = 0. At threshold 0 every pick is
+accepted, so an empty valley gives L picks at boundaries 1 to L with gain 0.
 
 The words of one slice all leave before the first word of the next slice.
 No word is dropped: a full output queue stops the search (section 7.3).
@@ -235,11 +239,16 @@ rising edge of ``ring_clk`` are given in the table below, first row first.
 =================  ==================================================================
 condition          action
 =================  ==================================================================
-ring in reset      ``ring_data`` = 0, all three controls are ignored
+node in reset      ``ring_data`` = 0, all three controls are ignored
 ``ring_capture``   ``ring_data`` <= status word (section 6.3)
 ``ring_shift``     ``ring_data`` <= {``ring_in``, ``ring_data[31:1]``}
 ``ring_update``    setup register <= ``ring_data`` as it was before this edge
 =================  ==================================================================
+
+The node is in reset while ``ring_rst_n`` is low and on the first two rising
+edges of ``ring_clk`` after it rises, because it leaves reset through a
+two-stage reset synchronizer. The third edge is the first that acts on a
+control.
 
 ``ring_capture`` wins over ``ring_shift`` when both are high. ``ring_update``
 acts alongside either of them, and takes the value from before the edge.
@@ -269,7 +278,8 @@ a transfer of the setup register into the ``clk`` domain. A transfer with
 the valid bit clear gives the engine the default values. An update made while
 a transfer is in flight is sent when that transfer has been acknowledged, so
 the last value written always lands. A transfer lands in the ``clk`` domain
-within 8 cycles of ``ring_clk`` when no other is in flight.
+within 8 cycles of ``ring_clk`` after its update when no other is in
+flight, and within 12 when it waits for one.
 
 ``pick_limit`` lets the read-retry sequencer ask for fewer soft-read
 strobes per valley than four. A word that leaves bits 18:17 at zero keeps
@@ -290,28 +300,29 @@ BIST when it sees the bit rise between two transfers.
 ``ring_capture`` loads the status word, whose fields are listed in the table
 below. The word is a snapshot that the ``clk`` domain renews through a
 handshake, so a change in the ``clk`` domain appears in it within 12 cycles
-of ``ring_clk``. While ``rst_n`` is low the status word reads 0.
+of ``ring_clk`` after the change, or after ``ring_rst_n`` rises if that is
+later. While ``rst_n`` is low the status word reads 0.
 
-=======  ============  ===================================================================
+=======  ============  ==============================================================================
 bits     field         meaning
-=======  ============  ===================================================================
-0        setup_valid   the engine runs on a written setup word (0: on the defaults)
-1        running       out of reset, clear pass done, setup landed
+=======  ============  ==============================================================================
+0        setup_valid   the last setup transfer that landed carried a written word (0: the defaults)
+1        running       out of reset, clear pass done and setup landed (0 in steps 3 and 4 of BIST)
 2        bist_busy     memory BIST requested and not finished
 3        bist_done     a BIST has finished since ``rst_n``
 4        bist_fail     the last BIST found a fault
 14:5     fail_map      bit 5 + m: macro m failed (m = 0 to 7 lanes, 8 and 9 stores)
 15       align_lost    a beat with its ``first`` bit set was accepted at a count other than 0
 31:16    slices        slices whose ``last_slice`` word has been accepted, modulo 65,536
-=======  ============  ===================================================================
+=======  ============  ==============================================================================
 
 ``align_lost`` is set in the cycle after the marked beat is accepted and is
-cleared only by ``rst_n``. A ring reset alone leaves it set, and the next
-``ring_capture`` after the ring reset reads it again. Like every other field
-it reaches the status word through the snapshot handshake, so it reads 1
-within 12 cycles of ``ring_clk`` after the marked beat. Release 1.3 and
-earlier read bit 15 as zero. A sequencer written for them that compares the
-whole status word with an expected value must mask bit 15 or act on it.
+cleared only by ``rst_n``. A ring reset alone leaves it set, and the first
+``ring_capture`` that the node takes after the ring reset reads it again.
+Like every other field it reaches the status word through the snapshot
+handshake. Release 1.3 and earlier read bit 15 as zero. A sequencer written
+for them that compares the whole status word with an expected value must
+mask bit 15 or act on it.
 
 7 Timing at the ports
 =====================
@@ -405,27 +416,30 @@ reset                outcome
                      and ``in_ready`` and ``out_valid`` go low at once. After release the
                      clear pass runs and the ``clk`` side asks the ring for a setup
                      transfer. ``in_ready`` rises when both are done, at most 520 cycles
-                     after release, and the next accepted beat must be marked first.
+                     after release, unless a BIST request lands before that. Section 8
+                     then applies. The next accepted beat must be marked first.
                      The setup register in the ring keeps its value, so the engine runs
                      on it again. A BIST in progress is abandoned, and a
                      BIST request not yet served is dropped: the ring clears
                      ``bist_run`` even if its transfer was cut by the reset,
-                     so no BIST follows the reset.
-``ring_rst_n``       ``ring_data`` reads 0 and the controls are ignored until release.
-alone                The valid bit of the setup register is cleared, and a transfer
+                     so no BIST follows the reset. A ``bist_run`` written while
+                     ``rst_n`` is low, or by a ``ring_update`` on the first three
+                     ``ring_clk`` edges after it rises, is dropped too.
+``ring_rst_n``       ``ring_data`` reads 0 and the controls are ignored until the third
+alone                rising edge of ``ring_clk`` after the release (section 6.1).
+                     The valid bit of the setup register is cleared, and a transfer
                      gives the engine the defaults, which apply from the next slice
                      whose search starts after it lands. Slices in flight and the
-                     ports of the ``clk`` domain are not affected.
-both together        As ``rst_n`` alone, with the defaults. ``in_ready`` rises at most
-                     520 cycles after the later of the two releases.
+                     ports of the ``clk`` domain are not affected. A BIST request
+                     whose transfer has not landed may be served or dropped.
+                     ``bist_busy`` tells which.
+both together        As ``rst_n`` alone, with the defaults, and counted from the later of
+                     the two releases.
 ===================  =====================================================================
 
-While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low. While the
-ring is in reset it ignores ``ring_shift``, ``ring_capture`` and
-``ring_update``, and ``ring_out`` is low. After ``rst_n`` is released the
-engine waits for a setup transfer, which the ring sends once it is itself
-out of reset, so the engine never runs on defaults while the ring holds a
-written word.
+After ``rst_n`` is released the engine waits for a setup transfer, which
+the ring sends once it is itself out of reset, so the engine never runs on
+defaults while the ring holds a written word.
 
 10 Requests that meet
 =====================
@@ -433,21 +447,19 @@ written word.
 The outcome wherever two requests meet on one address or resource is given
 in the table below.
 
-===============================================  =========================================
-case                                             outcome
-===============================================  =========================================
-records of one bin in one lane on back-to-back   every record counts
-cycles, or at any spacing
-first records of a slice against the last        the record counts in the new slice only
-merge reads of the previous one
-merge of a slice while the search still holds    the merge waits; ``in_ready`` stays low
-its store (output backpressure)                  (section 7.3)
-setup update during a slice                      applies from the next search start after
-                                                 the transfer lands (section 4.4)
-two updates while a transfer is in flight        the last value written lands
-``ring_capture`` and ``ring_shift`` together     capture wins
-``ring_update`` with capture or shift            update takes the value before the edge
-BIST request during a slice                      the slice completes first (section 8)
-BIST request during BIST                         ignored; the bit must fall and rise again
-``rst_n`` during BIST                            BIST is abandoned, section 9.3 applies
-===============================================  =========================================
+=====================================================  ============================================
+case                                                   outcome
+=====================================================  ============================================
+records of one bin in one lane, any spacing            every record counts
+first records of a slice against the last merge reads  the record counts in the new slice only
+merge while the search still holds its store           the merge waits, ``in_ready`` stays low
+                                                       (section 7.3)
+setup update during a slice                            applies from the next search start after the
+                                                       transfer lands (section 4.4)
+two updates while a transfer is in flight              the last value written lands
+``ring_capture`` and ``ring_shift`` together           capture wins
+``ring_update`` with capture or shift                  update takes the value before the edge
+BIST request during a slice                            the slice completes first (section 8)
+BIST request while ``bist_busy`` is high               ignored, the bit must fall and rise again
+``rst_n`` during BIST                                  BIST is abandoned, section 9.3 applies
+=====================================================  ============================================

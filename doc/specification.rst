@@ -187,15 +187,16 @@ synthesis gave about 3,200 cells a column and 49,200 cells in all at six
 columns (ABC buffers included), far above 31,000 placed instances, so
 ``COLUMNS`` is 4, the nearest setting.
 
-When a slice starts, the search copies the threshold and the pick limit of
-the active setup together into ``threshold_q`` and ``pick_limit_q``, which
-serve all 15 valleys of the slice. A pick is the last of its valley when it
-is rejected or when ``pick_q == pick_limit_q - 1``. The compare is two bits
-wide and wraps, so a limit field of 0 gives a last pick of 3, four picks a
-valley. It feeds the split decision and ``last_valley`` of the result word,
-so a limited valley ends on its last accepted pick with ``last_valley`` set
-and gives no terminator. The registers that carry the limit from the ring
-to the search are given in section 4.2.
+When the search of a slice starts, it copies the threshold and the pick
+limit of the active setup together into ``threshold_q`` and
+``pick_limit_q``, which serve all 15 valleys of the slice. A pick is the
+last of its valley when it is rejected or when ``pick_q == pick_limit_q -
+1``. The compare is two bits wide and wraps, so a limit field of 0 gives a
+last pick of 3, four picks a valley. It feeds the split decision and
+``last_valley`` of the result word, so a limited valley ends on its last
+accepted pick with ``last_valley`` set and gives no terminator. The
+registers that carry the limit from the ring to the search are given in
+section 4.2.
 
 2.4 Output
 ----------
@@ -267,18 +268,19 @@ data qualified by one of them.
 
 The held setup bus (threshold, ``pick_limit``, ``bist_run`` and valid) has
 no reset, so ``ring_rst_n`` cannot tear a word that ``clk`` is capturing.
-Its valid and ``bist_run`` bits have no asynchronous
-reset either. They are cleared on every ``ring_clk`` edge while the ring
-reset is asserted and on the first edge after its release, and a transfer
-with the valid bit clear gives the defaults. A capture that is already
-strobed when the ring reset asserts ends at most four ``clk`` periods
-(33.3 ns) after the request toggle, before the next ``ring_clk`` edge at
-40 ns, so no change of the held word meets it. This holds only while four
-``clk`` periods are shorter than one ``ring_clk`` period. A setup-needed
-flag in the ``clk`` domain is set only by ``rst_n`` and cleared only by a
-landed transfer. The ring side sends a transfer whenever it sees the flag,
-after every update and after its own reset, so a ring reset during the
-request after ``rst_n`` cannot leave the engine waiting.
+Its valid and ``bist_run`` bits have no asynchronous reset either. They are
+cleared on every ``ring_clk`` edge while the node is in reset and on the
+first edge after it leaves reset, which is the third after ``ring_rst_n``
+rises, unless an update arrives on that edge. A transfer with the valid bit
+clear gives the defaults. A capture that is already strobed when the ring
+reset asserts ends at most four ``clk`` periods (33.3 ns) after the request
+toggle, before the next ``ring_clk`` edge at 40 ns, so no change of the held
+word meets it. This holds only while four ``clk`` periods are shorter than
+one ``ring_clk`` period. A setup-needed flag in the ``clk`` domain is set
+only by ``rst_n`` and cleared only by a landed transfer. The ring side sends
+a transfer whenever it sees the flag, after every update and after its own
+reset, so a ring reset during the request after ``rst_n`` cannot leave the
+engine waiting.
 
 The pick limit takes the path of the threshold. Its registers are listed
 in the table below, and each is a scan flop on a chain of its own clock
@@ -293,14 +295,14 @@ register                            bits   clock                     loaded
 ``u_ring.u_node.pick_limit_q``      2      ``ring_clk``              with ``threshold_q`` (held bus)
 ``u_ring.u_node.pending_data_q``    18:17  ``ring_clk``              with the pending word
 ``u_ring.u_bridge.pick_limit_q``    2      setup gate of ``clk``     with the active threshold
-``u_search.pick_limit_q``           2      search gate of ``clk``    at the start of a slice
+``u_search.pick_limit_q``           2      search gate of ``clk``    when the search of a slice starts
 ==================================  =====  ========================  ===================================
 
 The held bits cross to ``clk`` as part of the held setup bus. The setup
 gate captures them into the bridge with the threshold, on the same
 synchronized request toggle, so the threshold and the limit of one word
-land on the same edge, and the search copies both on one edge when a slice
-starts (section 2.3).
+land on the same edge, and the search copies both on one edge when the
+search of a slice starts (section 2.3).
 
 4.2.1 Reset assertion at the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -458,3 +458,13 @@ The following weaknesses are known and not covered by any run:
   lacks its marked beat, or an extra beat after beat 4,095, lands at count
   0 and is dropped without a sign, and a short slice is flagged only when
   the next slice's marked beat falls inside it (interface, section 3).
+- Several figures of the interface specification at the edges of the
+  resets and of BIST have no check in the bench: the two ``ring_clk`` edges
+  after ``ring_rst_n`` rises on which the node ignores its controls
+  (section 6.1), the stale status word that a capture on the third to
+  sixth edge after ``ring_rst_n`` rises can read (section 6.3), the bound of 12 ``ring_clk``
+  cycles on a transfer that waits for another (section 6.2), the BIST
+  requests dropped near a reset (section 9.3) and the search start 489
+  cycles after the last beat of a slice (section 4.4). They were measured
+  in short simulations of the patched RTL driven at the ports, which are
+  not part of the repository.
