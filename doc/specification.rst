@@ -86,20 +86,17 @@ k - 2 on its own edge, where the macro gives no defined data. It sees every
 older write. The table below gives how L2 forms each half h of the word of
 k (h = 0 for bits 15:0, 1 for bits 31:16).
 
-=================================  ================================================
-case                               value of half h in L2
-=================================  ================================================
-slot k - 2 holds no operation of   base = read word, half h
-the same address
-slot k - 2 holds one of the same   base = word that it wrote, half h
-address
-slot k - 1 holds a merge or clear  sum = 0
-read of the same address
-otherwise                          sum = base + (1 if slot k - 1 holds a record of
-                                   the same address and class h, else 0)
-record k of class h                written half h = sum + 1, other half = sum
-merge or clear read k              merge data = sum, written word = 0
-=================================  ================================================
+==========================================================  ================================================
+case                                                        value of half h in L2
+==========================================================  ================================================
+slot k - 2 holds no operation of the same address           base = read word, half h
+slot k - 2 holds one of the same address                    base = word that it wrote, half h
+slot k - 1 holds a merge or clear read of the same address  sum = 0
+otherwise                                                   sum = base + (1 if slot k - 1 holds a record of
+                                                            the same address and class h, else 0)
+record k of class h                                         written half h = sum + 1, other half = sum
+merge or clear read k                                       merge data = sum, written word = 0
+==========================================================  ================================================
 
 The compares use the stage registers and their valid bits. In the cycle in
 which k is in L0 and slot k - 2 in L2, ``l0_address`` is compared with

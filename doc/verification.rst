@@ -215,25 +215,33 @@ four of class 1 in valley 13, which is empty otherwise, and the threshold
 is 1, so a marked beat that is not counted changes the words of its slice.
 The cases are listed in the table below, in the order in which they run.
 
-========================================  ==================================================
-case                                      expected
-========================================  ==================================================
-BIST requested in mid-slice, the next     flag 0 through the drain and the BIST
-slice's marked first beat offered while
-``in_ready`` is low
-marked beat at count 1                    flag 1, BIST status bits unchanged
-``ring_rst_n`` alone                      the first capture after it and a later read give 1
-idle BIST with the flag set               flag stays 1
-``rst_n``                                 flag 0, and a capture while ``rst_n`` is low reads
-                                          the whole word as 0
-beat 4,095 marked, then the next          flag 1 from beat 4,095; the next beat opens a
-slice's first beat marked or not          slice (marked) or is dropped (unmarked)
-marked beat at a random count             flag 1, words of the slice as the model gives
-``rst_n`` in mid-slice, source going on   flag stays 0 through the realignment
-14 captures, 1 to 14 ``ring_clk``         0 or 1 within the allowance, 1 after it
-cycles after a fresh marked beat
-final ordinary slice                      words as the model gives
-========================================  ==================================================
++------------------------------------------------------------+----------------------------------------------------+
+| case                                                       | expected                                           |
++============================================================+====================================================+
+| BIST requested in mid-slice, the next slice's marked first | flag 0 through the drain and the BIST              |
+| beat offered while ``in_ready`` is low                     |                                                    |
++------------------------------------------------------------+----------------------------------------------------+
+| marked beat at count 1                                     | flag 1, BIST status bits unchanged                 |
++------------------------------------------------------------+----------------------------------------------------+
+| ``ring_rst_n`` alone                                       | the first capture after it and a later read give 1 |
++------------------------------------------------------------+----------------------------------------------------+
+| idle BIST with the flag set                                | flag stays 1                                       |
++------------------------------------------------------------+----------------------------------------------------+
+| ``rst_n``                                                  | flag 0, and a capture while ``rst_n`` is low reads |
+|                                                            | the whole word as 0                                |
++------------------------------------------------------------+----------------------------------------------------+
+| beat 4,095 marked, then the next slice's first beat        | flag 1 from beat 4,095; the next beat opens a      |
+| marked or not                                              | slice (marked) or is dropped (unmarked)            |
++------------------------------------------------------------+----------------------------------------------------+
+| marked beat at a random count                              | flag 1, words of the slice as the model gives      |
++------------------------------------------------------------+----------------------------------------------------+
+| ``rst_n`` in mid-slice, source going on                    | flag stays 0 through the realignment               |
++------------------------------------------------------------+----------------------------------------------------+
+| 14 captures, 1 to 14 ``ring_clk`` cycles after a fresh     | 0 or 1 within the allowance, 1 after it            |
+| marked beat                                                |                                                    |
++------------------------------------------------------------+----------------------------------------------------+
+| final ordinary slice                                       | words as the model gives                           |
++------------------------------------------------------------+----------------------------------------------------+
 
 The alignment cases were seen to fail on altered copies of the patched RTL,
 built with Verilator, which are listed in the table below. One alteration
@@ -359,23 +367,27 @@ controller, which are listed in the table below. Only the first alteration
 was run through sign-off. The others were run in a Verilator build of the same
 sources at ``-O0``. Every alteration was removed afterwards.
 
-=================================  ========================  ==============================================
-alteration                         runs that fail            first error
-=================================  ========================  ==============================================
-limit taken at the search start    10 of 12, all but         ``bist`` slice 0 word 1 at limit 2, pick 1
-of the slice before                ``workload`` and          of valley 0 without ``last_valley``
-                                   ``bist_faults``
-limit ignored (four picks)         the same 10               ``four_picks`` slice 3 word 2 at limit 3,
-                                                             pick 2 without ``last_valley``
-live limit instead of the copy     ``ring``, ``extremes``,   ``ring`` slice 0 word 3, after limit 3 landed
-                                   both ``reset_ring``       in the search of slice 0 at limit 2
-limiting pick without              11 of 12, all but         ``four_picks`` slice 0 word 3, pick 3 of
-``last_valley``                    ``bist_faults``           valley 0 without ``last_valley``
-limit copied a cycle after the     ``ring`` only             ``ring`` slice 14 word 11, a terminator where
-threshold                                                    0x0400 at limit 1 gives a pick. The write
-                                                             landed on the start edge, so the search ran
-                                                             the old 0x0700 with the new limit 1
-=================================  ========================  ==============================================
++---------------------------------+-------------------------+-----------------------------------------------+
+| alteration                      | runs that fail          | first error                                   |
++=================================+=========================+===============================================+
+| limit taken at the search start | 10 of 12, all but       | ``bist`` slice 0 word 1 at limit 2, pick 1    |
+| of the slice before             | ``workload`` and        | of valley 0 without ``last_valley``           |
+|                                 | ``bist_faults``         |                                               |
++---------------------------------+-------------------------+-----------------------------------------------+
+| limit ignored (four picks)      | the same 10             | ``four_picks`` slice 3 word 2 at limit 3,     |
+|                                 |                         | pick 2 without ``last_valley``                |
++---------------------------------+-------------------------+-----------------------------------------------+
+| live limit instead of the copy  | ``ring``, ``extremes``, | ``ring`` slice 0 word 3, after limit 3 landed |
+|                                 | both ``reset_ring``     | in the search of slice 0 at limit 2           |
++---------------------------------+-------------------------+-----------------------------------------------+
+| limiting pick without           | 11 of 12, all but       | ``four_picks`` slice 0 word 3, pick 3 of      |
+| ``last_valley``                 | ``bist_faults``         | valley 0 without ``last_valley``              |
++---------------------------------+-------------------------+-----------------------------------------------+
+| limit copied a cycle after the  | ``ring`` only           | ``ring`` slice 14 word 11, a terminator where |
+| threshold                       |                         | 0x0400 at limit 1 gives a pick. The write     |
+|                                 |                         | landed on the start edge, so the search ran   |
+|                                 |                         | the old 0x0700 with the new limit 1           |
++---------------------------------+-------------------------+-----------------------------------------------+
 
 The checks of the bench on its own cases (valleys that end on the limit,
 picks of the limited slices, the landing in mid-search, and no setup change

@@ -93,19 +93,18 @@ corner, clock wires estimated on Metal4 as the flow's repair estimates
 them. On runs 16 and 17 that estimate read 3.154 and 2.842 ns, against
 3.294 and 2.852 ns extracted on the routed database.
 
-=================================================  ==================  ==========
-trial                                              clk insertion (ns)  skew (ns)
-=================================================  ==================  ==========
-run 16 as built                                    3.154               0.508
-gate move (change 2) alone                         3.308 (\*)          0.501 (\*)
-clones (change 1) alone                            2.771               0.537
-clones and gate move                               2.690               0.558
-clones, gate move, natural trim (change 4)         2.690               0.558
-the above and promotion counting chainless
-branches only, old trim                            2.664               0.992
-changes 1 to 4 (run 18's scripts)                  2.292               0.453
-changes 1 to 5 (run 19's scripts)                  2.290               0.387
-=================================================  ==================  ==========
+==================================================================  ==================  ==========
+trial                                                               clk insertion (ns)  skew (ns)
+==================================================================  ==================  ==========
+run 16 as built                                                     3.154               0.508
+gate move (change 2) alone                                          3.308 (\*)          0.501 (\*)
+clones (change 1) alone                                             2.771               0.537
+clones and gate move                                                2.690               0.558
+clones, gate move, natural trim (change 4)                          2.690               0.558
+the above and promotion counting chainless branches only, old trim  2.664               0.992
+changes 1 to 4 (run 18's scripts)                                   2.292               0.453
+changes 1 to 5 (run 19's scripts)                                   2.290               0.387
+==================================================================  ==================  ==========
 
 (\*) The gate-move trial was measured with the default clock-wire
 estimate, which read run 16 at 3.295 ns; it gained nothing on its own.
@@ -224,8 +223,7 @@ clk insertion / skew, typ      2.210 / 0.530 ns     1.589 / 0.410 ns     1.570 /
 clk insertion / skew, fast     1.579 / 0.443 ns     1.113 / 0.299 ns     1.109 / 0.275 ns
 setup / hold (sign-off, ns)    +0.309 / +0.057      +0.085 / +0.048      +0.036 / +0.051
 clock-pin slew at typical      145 ps               124.5 ps             83 ps
-power ratios (ingest, search,  44.3 / 69.3 / 13.7%  41.1 / 70.8 / 12.0%  41.0 / 70.9 / 12.0%
-idle)
+ingest / search / idle power   44.3 / 69.3 / 13.7%  41.1 / 70.8 / 12.0%  41.0 / 70.9 / 12.0%
 current density (worst)        Metal5 61.9%         Metal5 62.7%         Metal5 62.6%
 placed cells                   44,343               44,680               44,735
 =============================  ===================  ===================  ===================
