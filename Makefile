@@ -350,7 +350,16 @@ picture-align: align
 SIGNOFF       := signoff run signoff/srp.toml
 ALIGN_SIGNOFF := signoff run signoff/srp_align.toml
 
-ci: ci-signoff ci-flow ci-early splice-rejects
+# The bench builds of sign-off take one compiler process each for most
+# of their time, so the flow runs beside them instead of after them.
+ci: eco-source
+	@mkdir -p build/signoff
+	status=0; \
+	$(MAKE) --no-print-directory ci-signoff > build/signoff/ci-make.log 2>&1 & signoff=$$!; \
+	$(MAKE) --no-print-directory ci-flow ci-early splice-rejects || status=1; \
+	wait $$signoff || status=1; \
+	cat build/signoff/ci-make.log; \
+	exit $$status
 
 # Both configurations side by side: lock, design and bench on each,
 # mutants and coverage on the base

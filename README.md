@@ -126,7 +126,8 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`:
+The test command is `bash .ci/run`, which runs `make ci`, whose sign-off
+part runs beside its flow part:
 
 - `signoff run signoff/srp.toml --only lock,design,bench,mutants,coverage`
   and, side by side, `signoff run signoff/srp_align.toml --only
