@@ -204,7 +204,15 @@ $(STAMPS)/align_synth.done: $(STAMPS)/align_synth.hash | $(ECO_SRC)/applied
 # align_finish.tcl writes 6_1_fill.odb of the variant align
 ALIGN_WORK  := $(BUILD)/align
 align_inputs = $(STAMPS)/eco.hash flow/align_eco.tcl flow/held_route.tcl flow/def_splice.py \
-               flow/align_finish.tcl flow/fastroute.tcl constraints/flow.sdc
+               flow/align_finish.tcl flow/fastroute.tcl constraints/flow.sdc scripts/own/macro_antenna.py
+
+# Antennas of the nets into the macros, with the macros' own wire
+# (scripts/own/macro_antenna.py): release 1.3's nets with a gate at or
+# above ALIGN_ANTENNA_SELECT are routed again, and the jumpers of the
+# routed nets take a margin of ALIGN_JUMPER_MARGIN percent; the ECO's
+# database must then pass the check at the limit.
+ALIGN_ANTENNA_SELECT := 180
+ALIGN_JUMPER_MARGIN  := 50
 
 $(STAMPS)/align.hash: $(STAMPS)/eco.hash
 
@@ -216,9 +224,13 @@ $(STAMPS)/align.done: $(STAMPS)/align.hash $(STAMPS)/eco.done $(STAMPS)/align_sy
 	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb ECO_SPEF_DIR=$(ROOT)/$(TIMING)/eco \
 	  ECO_CHAINS=$(ROOT)/$(RESULTS)/scan_chains.tsv run
 	rm -f $(ALIGN)/6_0_align_released.txt $(ALIGN)/6_0_align_routed.def
+	$(MAKE) --no-print-directory -f scripts/own.mk macro-antenna ANTENNA_DB=$(ECO)/6_final.odb \
+	  OWN_OUT=$(ALIGN) ANTENNA_NAME=6_0_align_antenna_start ANTENNA_SELECT=$(ALIGN_ANTENNA_SELECT) \
+	  ANTENNA_NETS=$(ALIGN)/6_0_align_antenna.txt
 	for round in 1 2 3 4 5 6; do \
 	  $(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/held_route.tcl RUN_LOG_NAME_STEM=6_0_align_route_$$round \
-	    ECO_STEM=6_0_align ECO_ROUND=$$round ECO_DIODES=0 run || exit 1; \
+	    ECO_STEM=6_0_align ECO_ROUND=$$round ECO_DIODES=0 ECO_JUMPER_MARGIN=$(ALIGN_JUMPER_MARGIN) \
+	    ECO_ANTENNA_LIST=$(ROOT)/$(ALIGN)/6_0_align_antenna.txt run || exit 1; \
 	  test -f $(ALIGN)/6_0_align_routed.def && break; \
 	done; \
 	test -f $(ALIGN)/6_0_align_routed.def || { echo "align: violations remain after 6 routing rounds"; exit 1; }
@@ -228,6 +240,8 @@ $(STAMPS)/align.done: $(STAMPS)/align.hash $(STAMPS)/eco.done $(STAMPS)/align_sy
 	$(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/align_finish.tcl RUN_LOG_NAME_STEM=6_0_align_finish \
 	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb run
 	$(ALIGN_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory -f scripts/own.mk macro-antenna ANTENNA_DB=$(ALIGN)/6_final.odb \
+	  OWN_OUT=$(ALIGN) ANTENNA_NAME=6_0_align_antenna_final
 	cp $(ALIGN)/6_1_fill.sdc $(ALIGN)/6_final.sdc
 	$(call final_timing,$(ALIGN),$(TIMING)/align)
 	touch $@
@@ -609,8 +623,12 @@ signoff:
 	$(MAKE) align eco-source
 	$(MAKE) views $(ALIGN_VIEWS)
 	status=0; \
-	$(SIGNOFF) -j 7 --record > build/signoff_srp.log 2>&1 & base=$$!; \
-	$(ALIGN_SIGNOFF) -j 7 --record > build/signoff_srp_align.log 2>&1 & align=$$!; \
+	$(MAKE) --no-print-directory -f scripts/own.mk antenna-strict $(RELEASE_OWN) ANTENNA_THREADS=1 \
+	  > build/antenna_strict_srp.log 2>&1 & strict_base=$$!; \
+	$(MAKE) --no-print-directory -f scripts/own.mk antenna-strict $(ALIGN_OWN) ANTENNA_THREADS=1 \
+	  > build/antenna_strict_srp_align.log 2>&1 & strict_align=$$!; \
+	$(SIGNOFF) -j 6 --record > build/signoff_srp.log 2>&1 & base=$$!; \
+	$(ALIGN_SIGNOFF) -j 6 --record > build/signoff_srp_align.log 2>&1 & align=$$!; \
 	wait $$base || status=1; \
 	wait $$align || status=1; \
 	cat build/signoff_srp.log build/signoff_srp_align.log; \
@@ -624,4 +642,7 @@ signoff:
 	$(MAKE) hold-paths HOLD_DB=$(ALIGN)/6_final.odb HOLD_SIGNOFF=build/signoff/srp_align \
 	  HOLD_THROUGH=$(ALIGN)/spares_used.txt || status=1; \
 	$(MAKE) picture-align || status=1; \
+	wait $$strict_base || status=1; \
+	wait $$strict_align || status=1; \
+	cat build/antenna_strict_srp.log build/antenna_strict_srp_align.log; \
 	exit $$status

@@ -51,6 +51,23 @@ if {[file exists $released_list]} {
   close $file
 }
 
+# Nets into a macro whose antenna ratio, with the macro's own wire,
+# lies near the limit (scripts/own/macro_antenna.py on the start
+# database) are released from the first round, so that they are routed
+# again with jumpers. The list is required when it is named.
+if {[info exists ::env(ECO_ANTENNA_LIST)] && $::env(ECO_ANTENNA_LIST) ne ""} {
+  set file [open $::env(ECO_ANTENNA_LIST)]
+  set antenna_count 0
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+      dict set released $name 1
+      incr antenna_count
+    }
+  }
+  close $file
+  puts "Round $::env(ECO_ROUND): $antenna_count nets into macros released for their antenna ratio"
+}
+
 # ------------------------------------------------------------------
 # Held nets
 # ------------------------------------------------------------------
@@ -232,10 +249,17 @@ global_route -allow_congestion -verbose
 
 # A metal-only ECO (ECO_DIODES 0) may add no diode. Its long nets are
 # given jumpers to a higher layer on the global routes, before the
-# detailed router takes them: after it, jumpers changed nothing.
+# detailed router takes them: after it, jumpers changed nothing. The
+# margin (ECO_JUMPER_MARGIN, percent of the limit) leaves room for a
+# macro's own wire, which check_antennas does not see: the SRAMs' LEFs
+# give it as up to 82.4 of the limit of 200 (ANTENNAMAXAREACAR).
 set metal_only [expr {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES) == 0}]
+set jumper_margin 0
+if {[info exists ::env(ECO_JUMPER_MARGIN)] && $::env(ECO_JUMPER_MARGIN) ne ""} {
+  set jumper_margin $::env(ECO_JUMPER_MARGIN)
+}
 if {$metal_only} {
-  repair_antennas -jumper_only
+  repair_antennas -jumper_only -ratio_margin $jumper_margin
 }
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 lassign [report_nets $drc_report] violations held_named

@@ -45,7 +45,7 @@ OWN_SPEF_slow   := $(OWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 OWN_SPEF_typ    := $(OWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 OWN_SPEF_fast   := $(OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-OWN_CHECKS      := scan-shift xprop-rtl xprop-netlist clock-tree utilization power-ratios current-density
+OWN_CHECKS      := scan-shift xprop-rtl xprop-netlist clock-tree utilization power-ratios current-density macro-antenna
 OWN_REJECTS     := $(addsuffix -rejects,scan-shift xprop clock-tree utilization power-ratios current-density)
 
 .PHONY: own-checks own-rejects $(OWN_CHECKS) $(OWN_REJECTS) scan-shift-case xprop-unreset current-density-case FORCE
@@ -362,3 +362,57 @@ current-density-rejects:
 	  || { echo "FAIL current-density-rejects: current_grid_stray_VDD.csv rejected for another reason"; exit 1; }
 	@for log in current_reject current_reject_cuts current_reject_stray; do \
 	  echo "PASS current-density-rejects: $$(grep -m1 '^FAIL' $(OWN_OUT)/$$log.log)"; done
+
+# ------------------------------------------------------------------
+# Antennas with the macros' own wire and gates
+# ------------------------------------------------------------------
+
+# check_antennas, and so sign-off's antenna check, sees of an SRAM only
+# its LEF's gate area. macro-antenna adds the macro's own ratio
+# (ANTENNAMAXAREACAR) to the routed wires of every net that joins a
+# macro, and counts a driver only from the metal level that joins it
+# (macro_antenna.py). antenna-strict runs the kit's antenna deck on the
+# GDS, macros included, with the same driver rule: the deck is made
+# here from the kit's by three substitutions, each of which must take.
+ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_LEFS      := $(OWN_TECH_LEF) $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef \
+                     $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, \
+                       RM_IHPSG13_2P_512x32_c2_bm_bist.lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
+ANTENNA_DB        ?= $(OWN_RESULTS)/6_final.odb
+ANTENNA_GDS       ?= $(OWN_RESULTS)/6_final.gds
+ANTENNA_THREADS   ?= 4
+ANTENNA_DECK       = $(OWN_OUT)/antenna_strict.drc
+
+.PHONY: macro-antenna antenna-strict
+
+ANTENNA_NAME      ?= macro_antenna
+ANTENNA_SELECT    ?=
+ANTENNA_NETS      ?=
+
+# With ANTENNA_SELECT, the nets with a gate at or above that ratio are
+# written to ANTENNA_NETS and nothing is judged
+macro-antenna:
+	@mkdir -p $(OWN_OUT)
+	@ANT_DB=$(ANTENNA_DB) ANT_LEFS="$(ANTENNA_LEFS)" ANT_REPORT=$(OWN_OUT)/$(ANTENNA_NAME).tsv \
+	  ANT_SELECT=$(ANTENNA_SELECT) ANT_NETS=$(ANTENNA_NETS) \
+	  openroad -python -no_splash -exit $(OWN_SCRIPTS)/macro_antenna.py 2>&1 \
+	  | grep -v 'ORD-0039' | tee $(OWN_OUT)/$(ANTENNA_NAME).log; exit $${PIPESTATUS[0]}
+
+$(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $< > $@.part
+	@grep -q "put('has_diode', 0)" $@.part || { echo "FAIL antenna strict: the diode flag was not replaced"; exit 1; }
+	@grep -q '{ "d" => diode, var =>' $@.part || { echo "FAIL antenna strict: the diode was not added to the ratios"; exit 1; }
+	@grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.part || { echo "FAIL antenna strict: the ratio was not made conditional"; exit 1; }
+	@grep -q "^ *script_dir = '$(ANTENNA_KIT_DECKS)'" $@.part || { echo "FAIL antenna strict: script_dir was not set"; exit 1; }
+	mv $@.part $@
+
+antenna-strict: $(ANTENNA_DECK)
+	@test -f $(ANTENNA_GDS) || { echo "FAIL antenna strict: no GDS $(ANTENNA_GDS)"; exit 1; }
+	@mkdir -p $(OWN_OUT)
+	@rm -f $(OWN_OUT)/antenna_strict.lyrdb
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=srp \
+	  -rd report=$(abspath $(OWN_OUT))/antenna_strict.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  > $(OWN_OUT)/antenna_strict.log 2>&1 || { echo "FAIL antenna strict: klayout stopped (see $(OWN_OUT)/antenna_strict.log)"; exit 1; }
+	@python3 $(OWN_SCRIPTS)/antenna_report.py $(OWN_OUT)/antenna_strict.lyrdb | tee $(OWN_OUT)/antenna_strict.txt; exit $${PIPESTATUS[0]}
