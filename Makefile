@@ -210,8 +210,10 @@ align_inputs = $(STAMPS)/eco.hash flow/align_eco.tcl flow/held_route.tcl flow/de
 # (scripts/own/macro_antenna.py): release 1.3's nets with a gate at or
 # above ALIGN_ANTENNA_SELECT are routed again, and the jumpers of the
 # routed nets take a margin of ALIGN_JUMPER_MARGIN percent; the ECO's
-# database must then pass the check at the limit.
-ALIGN_ANTENNA_SELECT := 180
+# database must then pass the check at the limit. The bound lies 10
+# below the limit of 200, since the script reads the macro's wire from
+# its LEF and not from its layout.
+ALIGN_ANTENNA_SELECT := 190
 ALIGN_JUMPER_MARGIN  := 50
 
 $(STAMPS)/align.hash: $(STAMPS)/eco.hash

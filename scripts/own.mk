@@ -46,7 +46,7 @@ OWN_SPEF_typ    := $(OWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 OWN_SPEF_fast   := $(OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 OWN_CHECKS      := scan-shift xprop-rtl xprop-netlist clock-tree utilization power-ratios current-density macro-antenna
-OWN_REJECTS     := $(addsuffix -rejects,scan-shift xprop clock-tree utilization power-ratios current-density)
+OWN_REJECTS     := $(addsuffix -rejects,scan-shift xprop clock-tree utilization power-ratios current-density antenna)
 
 .PHONY: own-checks own-rejects $(OWN_CHECKS) $(OWN_REJECTS) scan-shift-case xprop-unreset current-density-case FORCE
 
@@ -416,3 +416,28 @@ antenna-strict: $(ANTENNA_DECK)
 	  -rd report=$(abspath $(OWN_OUT))/antenna_strict.lyrdb -rd threads=$(ANTENNA_THREADS) \
 	  > $(OWN_OUT)/antenna_strict.log 2>&1 || { echo "FAIL antenna strict: klayout stopped (see $(OWN_OUT)/antenna_strict.log)"; exit 1; }
 	@python3 $(OWN_SCRIPTS)/antenna_report.py $(OWN_OUT)/antenna_strict.lyrdb | tee $(OWN_OUT)/antenna_strict.txt; exit $${PIPESTATUS[0]}
+
+# A hand-made report with one marker and one that stops before
+# TopMetal2 must fail the report reader; release 1.3's database, whose
+# store 0 address nets break the rule with the macro's wire, must fail
+# macro-antenna
+ANTENNA_BAD_DB ?= build/flow/results/ihp-sg13g2/srp/eco/6_final.odb
+
+antenna-rejects:
+	@mkdir -p $(OWN_OUT)
+	@if python3 $(OWN_SCRIPTS)/antenna_report.py $(OWN_CASES)/antenna_marker.lyrdb > $(OWN_OUT)/antenna_reject_marker.log 2>&1; then \
+	  echo "FAIL antenna-rejects: antenna_marker.lyrdb passed"; exit 1; fi
+	@grep -q '^FAIL antenna strict: 1 markers' $(OWN_OUT)/antenna_reject_marker.log \
+	  || { echo "FAIL antenna-rejects: antenna_marker.lyrdb rejected for another reason"; exit 1; }
+	@if python3 $(OWN_SCRIPTS)/antenna_report.py $(OWN_CASES)/antenna_unfinished.lyrdb > $(OWN_OUT)/antenna_reject_unfinished.log 2>&1; then \
+	  echo "FAIL antenna-rejects: antenna_unfinished.lyrdb passed"; exit 1; fi
+	@grep -q '^FAIL antenna strict: the report lacks Ant.b_TopMetal2' $(OWN_OUT)/antenna_reject_unfinished.log \
+	  || { echo "FAIL antenna-rejects: antenna_unfinished.lyrdb rejected for another reason"; exit 1; }
+	@test -f $(ANTENNA_BAD_DB) || { echo "FAIL antenna-rejects: no database $(ANTENNA_BAD_DB)"; exit 1; }
+	@if $(MAKE) --no-print-directory -f scripts/own.mk macro-antenna ANTENNA_DB=$(ANTENNA_BAD_DB) \
+	      ANTENNA_NAME=macro_antenna_reject > /dev/null 2>&1; then \
+	  echo "FAIL antenna-rejects: $(ANTENNA_BAD_DB) passed macro-antenna"; exit 1; fi
+	@grep -q '^FAIL macro antenna: [0-9]* gates at or above' $(OWN_OUT)/macro_antenna_reject.log \
+	  || { echo "FAIL antenna-rejects: $(ANTENNA_BAD_DB) rejected for another reason"; exit 1; }
+	@for log in antenna_reject_marker antenna_reject_unfinished macro_antenna_reject; do \
+	  echo "PASS antenna-rejects: $$(grep -m1 '^FAIL' $(OWN_OUT)/$$log.log)"; done

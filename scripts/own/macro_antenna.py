@@ -248,13 +248,23 @@ for name in sorted(nets):
             while itr.getNextShape(item):
                 shape = item.shape
                 if shape.isVia():
+                    # the via's boxes, placed at the shape's origin
+                    via = shape.getTechVia()
+                    if via is None:
+                        via = shape.getVia()
+                    if via is None:
+                        unread.append(name)
+                        continue
+                    bbox = via.getBBox()
+                    dx = shape.xMin() - bbox.xMin()
+                    dy = shape.yMin() - bbox.yMin()
                     boxes = {}
-                    for box in odb.dbShape_getViaBoxes(shape):
+                    for box in via.getBoxes():
                         layer = box.getTechLayer()
                         if layer is None or layer.getName() not in level:
                             continue
                         boxes.setdefault(level[layer.getName()], []).append(
-                            (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                            (box.xMin() + dx, box.yMin() + dy, box.xMax() + dx, box.yMax() + dy))
                     if len(boxes) != 2:
                         unread.append(name)
                         continue
