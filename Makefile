@@ -204,17 +204,24 @@ $(STAMPS)/align_synth.done: $(STAMPS)/align_synth.hash | $(ECO_SRC)/applied
 # align_finish.tcl writes 6_1_fill.odb of the variant align
 ALIGN_WORK  := $(BUILD)/align
 align_inputs = $(STAMPS)/eco.hash flow/align_eco.tcl flow/held_route.tcl flow/def_splice.py \
-               flow/align_finish.tcl flow/fastroute.tcl constraints/flow.sdc scripts/own/macro_antenna.py
+               flow/align_finish.tcl flow/fastroute.tcl constraints/flow.sdc scripts/own/antenna_ratios.py
 
-# Antennas of the nets into the macros, with the macros' own wire
-# (scripts/own/macro_antenna.py): release 1.3's nets with a gate at or
-# above ALIGN_ANTENNA_SELECT are routed again, and the jumpers of the
-# routed nets take a margin of ALIGN_JUMPER_MARGIN percent; the ECO's
-# database must then pass the check at the limit. The bound lies 10
-# below the limit of 200, since the script reads the macro's wire from
-# its LEF and not from its layout.
-ALIGN_ANTENNA_SELECT := 190
+# Antennas by the kit's rule (scripts/own/antenna_ratios.py). The
+# patch's nets are routed first, as before. The nets of the result with
+# a gate at or above ALIGN_ANTENNA_SELECT are then routed again in a
+# second pass, every other wire held, at or below ALIGN_TOP_LAYER and
+# with jumpers that take a margin of ALIGN_JUMPER_MARGIN percent, which
+# leaves room for a macro's own wire (up to 41% of the limit); a route
+# that still breaks the rule is routed once more at or below Metal3
+# (flow/held_route.tcl). The ECO's database must then pass the check at
+# the limit. The bound lies 3 below the limit of 200: the script read
+# 199.2 for a gate that the kit's deck finds at the limit or above, and
+# nets at 193 that were routed again came out above the limit, so only
+# the nets that need it are routed again.
+ALIGN_ANTENNA_SELECT := 197
 ALIGN_JUMPER_MARGIN  := 50
+
+ALIGN_TOP_LAYER      := Metal4
 
 $(STAMPS)/align.hash: $(STAMPS)/eco.hash
 
@@ -225,24 +232,41 @@ $(STAMPS)/align.done: $(STAMPS)/align.hash $(STAMPS)/eco.done $(STAMPS)/align_sy
 	$(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/align_eco.tcl RUN_LOG_NAME_STEM=6_0_align \
 	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb ECO_SPEF_DIR=$(ROOT)/$(TIMING)/eco \
 	  ECO_CHAINS=$(ROOT)/$(RESULTS)/scan_chains.tsv run
-	rm -f $(ALIGN)/6_0_align_released.txt $(ALIGN)/6_0_align_routed.def
-	$(MAKE) --no-print-directory -f scripts/own.mk macro-antenna ANTENNA_DB=$(ECO)/6_final.odb \
-	  OWN_OUT=$(ALIGN) ANTENNA_NAME=6_0_align_antenna_start ANTENNA_SELECT=$(ALIGN_ANTENNA_SELECT) \
-	  ANTENNA_NETS=$(ALIGN)/6_0_align_antenna.txt
+	rm -f $(ALIGN)/6_0_align_released.txt $(ALIGN)/6_0_align_routed.def $(ALIGN)/6_0_align_lowered.txt \
+	  $(ALIGN)/6_0_align_ant_released.txt $(ALIGN)/6_0_align_ant_routed.def $(ALIGN)/6_0_align_ant_lowered.txt
 	for round in 1 2 3 4 5 6; do \
 	  $(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/held_route.tcl RUN_LOG_NAME_STEM=6_0_align_route_$$round \
-	    ECO_STEM=6_0_align ECO_ROUND=$$round ECO_DIODES=0 ECO_JUMPER_MARGIN=$(ALIGN_JUMPER_MARGIN) \
-	    ECO_ANTENNA_LIST=$(ROOT)/$(ALIGN)/6_0_align_antenna.txt run || exit 1; \
+	    ECO_STEM=6_0_align ECO_ROUND=$$round ECO_DIODES=0 run || exit 1; \
 	  test -f $(ALIGN)/6_0_align_routed.def && break; \
 	done; \
 	test -f $(ALIGN)/6_0_align_routed.def || { echo "align: violations remain after 6 routing rounds"; exit 1; }
 	python3 flow/def_splice.py --patched $(ALIGN)/6_0_align_patched.def --routed $(ALIGN)/6_0_align_routed.def \
-	  --changed $(ALIGN)/6_0_align_rerouted.txt --out $(ALIGN)/6_0_align_spliced.def \
-	  --added-out $(ALIGN)/6_0_align_added.txt
+	  --changed $(ALIGN)/6_0_align_rerouted.txt --out $(ALIGN)/6_0_align_patch_routed.def \
+	  --added-out $(ALIGN)/6_0_align_patch_added.txt
+	$(MAKE) --no-print-directory -f scripts/own.mk antenna-ratios ANTENNA_DB=$(ALIGN)/6_0_align_patch_routed.def \
+	  OWN_OUT=$(ALIGN) ANTENNA_NAME=6_0_align_antenna_patch ANTENNA_SELECT=$(ALIGN_ANTENNA_SELECT) \
+	  ANTENNA_NETS=$(ALIGN)/6_0_align_ant_changed.txt
+	cp $(ALIGN)/6_0_align_patch_routed.def $(ALIGN)/6_0_align_ant_patched.def
+	if [ -s $(ALIGN)/6_0_align_ant_changed.txt ]; then \
+	  for round in 1 2 3 4 5 6; do \
+	    $(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/held_route.tcl RUN_LOG_NAME_STEM=6_0_align_ant_route_$$round \
+	      ECO_STEM=6_0_align_ant ECO_ROUND=$$round ECO_DIODES=0 ECO_JUMPER_MARGIN=$(ALIGN_JUMPER_MARGIN) \
+	      ECO_TOP_LAYER=$(ALIGN_TOP_LAYER) run || exit 1; \
+	    test -f $(ALIGN)/6_0_align_ant_routed.def && break; \
+	  done; \
+	  test -f $(ALIGN)/6_0_align_ant_routed.def || { echo "align: antenna nets not routed after 6 rounds"; exit 1; }; \
+	  python3 flow/def_splice.py --patched $(ALIGN)/6_0_align_ant_patched.def --routed $(ALIGN)/6_0_align_ant_routed.def \
+	    --changed $(ALIGN)/6_0_align_ant_rerouted.txt --out $(ALIGN)/6_0_align_spliced.def \
+	    --added-out $(ALIGN)/6_0_align_ant_added.txt || exit 1; \
+	else \
+	  cp $(ALIGN)/6_0_align_patch_routed.def $(ALIGN)/6_0_align_spliced.def; \
+	  : > $(ALIGN)/6_0_align_ant_added.txt; \
+	fi
+	cat $(ALIGN)/6_0_align_patch_added.txt $(ALIGN)/6_0_align_ant_added.txt > $(ALIGN)/6_0_align_added.txt
 	$(ALIGN_ORFS) RUN_SCRIPT=$(ROOT)/flow/align_finish.tcl RUN_LOG_NAME_STEM=6_0_align_finish \
 	  ECO_SOURCE_DB=$(ROOT)/$(ECO)/6_final.odb run
 	$(ALIGN_ORFS) do-6_report do-gds
-	$(MAKE) --no-print-directory -f scripts/own.mk macro-antenna ANTENNA_DB=$(ALIGN)/6_final.odb \
+	$(MAKE) --no-print-directory -f scripts/own.mk antenna-ratios ANTENNA_DB=$(ALIGN)/6_final.odb \
 	  OWN_OUT=$(ALIGN) ANTENNA_NAME=6_0_align_antenna_final
 	cp $(ALIGN)/6_1_fill.sdc $(ALIGN)/6_final.sdc
 	$(call final_timing,$(ALIGN),$(TIMING)/align)
@@ -624,6 +648,12 @@ signoff:
 	$(MAKE) eco views
 	$(MAKE) align eco-source
 	$(MAKE) views $(ALIGN_VIEWS)
+	$(MAKE) signoff-judge
+
+# Sign-off and the own checks on the databases and views that the
+# build holds: the second half of make signoff
+.PHONY: signoff-judge
+signoff-judge:
 	status=0; \
 	$(MAKE) --no-print-directory -f scripts/own.mk antenna-strict $(RELEASE_OWN) ANTENNA_THREADS=1 \
 	  > build/antenna_strict_srp.log 2>&1 & strict_base=$$!; \

@@ -28,6 +28,32 @@ read_sdc $::env(SRP_ROOT)/constraints/flow.sdc
 
 source $::env(SRP_ROOT)/flow/fastroute.tcl
 
+# The routed nets may be kept at or below a top layer (ECO_TOP_LAYER),
+# which both routers take from set_routing_layers. The detailed router
+# otherwise climbs a layer above the global routes: in the
+# alignment-loss ECO it took a store address net to Metal5, which no
+# global route used, and joined its driver only there, so the macro's
+# side of the net held a ratio of 195 on Metal4 alone.
+# A round whose routes broke the antenna rule leaves its lowered top
+# layer in ECO_STEM_lowered.txt for the rounds after it (see below).
+set top_layer ""
+if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
+  set top_layer $::env(ECO_TOP_LAYER)
+}
+set lowered_file $::env(RESULTS_DIR)/$::env(ECO_STEM)_lowered.txt
+if {[file exists $lowered_file]} {
+  set file [open $lowered_file]
+  set top_layer [string trim [read $file]]
+  close $file
+}
+if {$top_layer ne ""} {
+  # a range needs two layers: clock nets take Metal3 and Metal4, or
+  # Metal2 and Metal3 under a top of Metal3
+  set clock_bottom [expr {$top_layer eq "Metal3" ? "Metal2" : "Metal3"}]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $clock_bottom-$top_layer
+  puts "Round $::env(ECO_ROUND): routed nets kept at or below $top_layer"
+}
+
 set block [ord::get_db_block]
 
 set file [open $::env(RESULTS_DIR)/$::env(ECO_STEM)_changed.txt]
@@ -49,23 +75,6 @@ if {[file exists $released_list]} {
     }
   }
   close $file
-}
-
-# Nets into a macro whose antenna ratio, with the macro's own wire,
-# lies near the limit (scripts/own/macro_antenna.py on the start
-# database) are released from the first round, so that they are routed
-# again with jumpers. The list is required when it is named.
-if {[info exists ::env(ECO_ANTENNA_LIST)] && $::env(ECO_ANTENNA_LIST) ne ""} {
-  set file [open $::env(ECO_ANTENNA_LIST)]
-  set antenna_count 0
-  foreach name [split [string trim [read $file]] \n] {
-    if {$name ne ""} {
-      dict set released $name 1
-      incr antenna_count
-    }
-  }
-  close $file
-  puts "Round $::env(ECO_ROUND): $antenna_count nets into macros released for their antenna ratio"
 }
 
 # ------------------------------------------------------------------
@@ -184,6 +193,12 @@ foreach net [$block getNets] {
     continue
   }
   if {[dict exists $changed [$net getName]]} {
+    # a changed net that the DEF holds routed (a second pass) is routed
+    # anew
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
     incr to_route
     continue
   }
@@ -296,10 +311,23 @@ proc repair_antennas_locked {} {
   }
 }
 
+# The detailed router need not keep the global routes' jumpers: it
+# can run a gate's side of a net along one layer and join the driver
+# only on the layer above. A metal-only ECO whose routes break the rule
+# is routed again in the next round with Metal3 as the top layer, so
+# that every routed net is joined to its driver by Metal3; a second
+# failure stops the ECO.
 if {$metal_only} {
   set violations [check_antennas -verbose]
+  if {$violations > 0 && ![file exists $lowered_file] && $top_layer ne "Metal3"} {
+    set file [open $lowered_file w]
+    puts $file Metal3
+    close $file
+    puts "Round $::env(ECO_ROUND): $violations antenna violations; the next round routes at or below Metal3"
+    exit
+  }
   if {$violations > 0} {
-    error "$violations antenna violations on the routed nets, and no diode may be added"
+    error "$violations antenna violations on the routed nets at or below $top_layer, and no diode may be added"
   }
 }
 

@@ -45,7 +45,7 @@ OWN_SPEF_slow   := $(OWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 OWN_SPEF_typ    := $(OWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 OWN_SPEF_fast   := $(OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-OWN_CHECKS      := scan-shift xprop-rtl xprop-netlist clock-tree utilization power-ratios current-density macro-antenna
+OWN_CHECKS      := scan-shift xprop-rtl xprop-netlist clock-tree utilization power-ratios current-density antenna-ratios
 OWN_REJECTS     := $(addsuffix -rejects,scan-shift xprop clock-tree utilization power-ratios current-density antenna)
 
 .PHONY: own-checks own-rejects $(OWN_CHECKS) $(OWN_REJECTS) scan-shift-case xprop-unreset current-density-case FORCE
@@ -364,16 +364,18 @@ current-density-rejects:
 	  echo "PASS current-density-rejects: $$(grep -m1 '^FAIL' $(OWN_OUT)/$$log.log)"; done
 
 # ------------------------------------------------------------------
-# Antennas with the macros' own wire and gates
+# Antennas by the kit's rule, with the macros' own wire and gates
 # ------------------------------------------------------------------
 
 # check_antennas, and so sign-off's antenna check, sees of an SRAM only
-# its LEF's gate area. macro-antenna adds the macro's own ratio
-# (ANTENNAMAXAREACAR) to the routed wires of every net that joins a
-# macro, and counts a driver only from the metal level that joins it
-# (macro_antenna.py). antenna-strict runs the kit's antenna deck on the
-# GDS, macros included, with the same driver rule: the deck is made
-# here from the kit's by three substitutions, each of which must take.
+# its LEF's gate area, and passed nets that break the kit's rule with a
+# driver joined only above the metal that reaches a gate.
+# antenna-ratios computes every gate's ratio on the routed wires, a
+# driver counted only from the metal level that joins it and a macro
+# input's own ratio (ANTENNAMAXAREACAR) added (antenna_ratios.py).
+# antenna-strict runs the kit's antenna deck on the GDS, macros
+# included, with the same driver rule: the deck is made here from the
+# kit's by three substitutions, each of which must take.
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_LEFS      := $(OWN_TECH_LEF) $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef \
                      $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, \
@@ -383,19 +385,19 @@ ANTENNA_GDS       ?= $(OWN_RESULTS)/6_final.gds
 ANTENNA_THREADS   ?= 4
 ANTENNA_DECK       = $(OWN_OUT)/antenna_strict.drc
 
-.PHONY: macro-antenna antenna-strict
+.PHONY: antenna-ratios antenna-strict
 
-ANTENNA_NAME      ?= macro_antenna
+ANTENNA_NAME      ?= antenna_ratios
 ANTENNA_SELECT    ?=
 ANTENNA_NETS      ?=
 
 # With ANTENNA_SELECT, the nets with a gate at or above that ratio are
 # written to ANTENNA_NETS and nothing is judged
-macro-antenna:
+antenna-ratios:
 	@mkdir -p $(OWN_OUT)
 	@ANT_DB=$(ANTENNA_DB) ANT_LEFS="$(ANTENNA_LEFS)" ANT_REPORT=$(OWN_OUT)/$(ANTENNA_NAME).tsv \
 	  ANT_SELECT=$(ANTENNA_SELECT) ANT_NETS=$(ANTENNA_NETS) \
-	  openroad -python -no_splash -exit $(OWN_SCRIPTS)/macro_antenna.py 2>&1 \
+	  openroad -python -no_splash -exit $(OWN_SCRIPTS)/antenna_ratios.py 2>&1 \
 	  | grep -v 'ORD-0039' | tee $(OWN_OUT)/$(ANTENNA_NAME).log; exit $${PIPESTATUS[0]}
 
 $(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc
@@ -420,7 +422,7 @@ antenna-strict: $(ANTENNA_DECK)
 # A hand-made report with one marker and one that stops before
 # TopMetal2 must fail the report reader; release 1.3's database, whose
 # store 0 address nets break the rule with the macro's wire, must fail
-# macro-antenna
+# antenna-ratios
 ANTENNA_BAD_DB ?= build/flow/results/ihp-sg13g2/srp/eco/6_final.odb
 
 antenna-rejects:
@@ -434,10 +436,10 @@ antenna-rejects:
 	@grep -q '^FAIL antenna strict: the report lacks Ant.b_TopMetal2' $(OWN_OUT)/antenna_reject_unfinished.log \
 	  || { echo "FAIL antenna-rejects: antenna_unfinished.lyrdb rejected for another reason"; exit 1; }
 	@test -f $(ANTENNA_BAD_DB) || { echo "FAIL antenna-rejects: no database $(ANTENNA_BAD_DB)"; exit 1; }
-	@if $(MAKE) --no-print-directory -f scripts/own.mk macro-antenna ANTENNA_DB=$(ANTENNA_BAD_DB) \
-	      ANTENNA_NAME=macro_antenna_reject > /dev/null 2>&1; then \
-	  echo "FAIL antenna-rejects: $(ANTENNA_BAD_DB) passed macro-antenna"; exit 1; fi
-	@grep -q '^FAIL macro antenna: [0-9]* gates at or above' $(OWN_OUT)/macro_antenna_reject.log \
+	@if $(MAKE) --no-print-directory -f scripts/own.mk antenna-ratios ANTENNA_DB=$(ANTENNA_BAD_DB) \
+	      ANTENNA_NAME=antenna_ratios_reject > /dev/null 2>&1; then \
+	  echo "FAIL antenna-rejects: $(ANTENNA_BAD_DB) passed antenna-ratios"; exit 1; fi
+	@grep -q '^FAIL antenna ratios: [0-9]* gates at or above' $(OWN_OUT)/antenna_ratios_reject.log \
 	  || { echo "FAIL antenna-rejects: $(ANTENNA_BAD_DB) rejected for another reason"; exit 1; }
-	@for log in antenna_reject_marker antenna_reject_unfinished macro_antenna_reject; do \
+	@for log in antenna_reject_marker antenna_reject_unfinished antenna_ratios_reject; do \
 	  echo "PASS antenna-rejects: $$(grep -m1 '^FAIL' $(OWN_OUT)/$$log.log)"; done

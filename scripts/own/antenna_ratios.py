@@ -1,24 +1,26 @@
 # ------------------------------------------------------------------
-# macro_antenna.py
-# Antenna ratios of the nets that join an SRAM macro, with the
-# macro's own wire, layer by layer
+# antenna_ratios.py
+# Cumulative antenna ratio of every gate on every signal net, layer
+# by layer, with a driver counted only from the metal that joins it
+# and with the SRAMs' own wire
 # ------------------------------------------------------------------
 #
-# Run as: openroad -python -no_splash -exit macro_antenna.py
+# Run as: openroad -python -no_splash -exit antenna_ratios.py
 # Inputs (environment):
-#   ANT_DB      routed database
+#   ANT_DB      routed database, or a routed DEF (name ending .def)
 #   ANT_LEFS    LEF files, the technology LEF first (space separated)
-#   ANT_REPORT  table of every gate on a macro net, worst first
+#   ANT_REPORT  table of every gate, worst first
 #   ANT_SELECT  optional: a ratio; the nets with a gate at or above
-#               it are written to ANT_NETS, and the check passes
+#               it are written to ANT_NETS, and nothing is judged
 #   ANT_NETS    file for the selected nets
 #
 # check_antennas sees of an SRAM only the gate area of its LEF, not
-# the metal inside it, and it counts the macro's wire nowhere. The
-# kit's rule counts every metal joined to a gate, the macro's own
-# included, and a driver protects a gate only from the metal level at
-# which it is joined. This script models that rule on the routed
-# wires of every net that joins a macro pin:
+# the metal inside it, and on release 1.3's layout it passed nets that
+# the kit's deck, run with the driver rule below, finds over the
+# limit. The kit's rule counts every metal joined to a gate, the
+# macro's own included, and a driver protects a gate only from the
+# metal level at which it is joined. This script models that rule on
+# the routed wires:
 #
 # - For each metal level L, the wires on Metal1 to L and the vias
 #   whose upper layer is at most L are joined by overlap, with the
@@ -44,7 +46,7 @@ import odb
 
 
 def fail(message):
-    print("FAIL macro antenna: " + message)
+    print("FAIL antenna ratios: " + message)
     sys.stdout.flush()
     os._exit(1)
 
@@ -192,7 +194,13 @@ if not lef:
     fail("no pin read from " + " ".join(lef_paths))
 
 db = odb.dbDatabase.create()
-odb.read_db(db, db_path)
+if db_path.endswith(".def"):
+    # a routed DEF, read over the LEF files
+    for path in lef_paths:
+        odb.read_lef(db, path)
+    odb.read_def(db.getTech(), db_path)
+else:
+    odb.read_db(db, db_path)
 block = db.getChip().getBlock()
 tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
@@ -223,13 +231,16 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 if not macros:
     fail("no macro in " + db_path)
 
+# every signal net: a net between standard cells breaks the rule too
+# where its driver is joined only above the metal that reaches a gate
 nets = {}
-for inst in macros:
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is None or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        nets[net.getName()] = net
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+        continue
+    # a net with one pin (an unread input port) has no wire
+    if len(net.getITerms()) + len(net.getBTerms()) < 2:
+        continue
+    nets[net.getName()] = net
 
 rows = []
 unread = []
@@ -359,14 +370,14 @@ for name in sorted(nets):
         rows.append((cumulative[g], name, obj["name"], obj["macro"], first_over[g], obj["car"], parts_at[g]))
 
 if no_wire and select is None:
-    fail("%d macro nets have no routed wire, first: %s" % (len(no_wire), ", ".join(no_wire[:5])))
+    fail("%d nets have no routed wire, first: %s" % (len(no_wire), ", ".join(no_wire[:5])))
 if unread:
     fail("%d shapes or pins not read, first: %s" % (len(unread), ", ".join(unread[:5])))
 
 rows.sort(key=lambda r: -r[0])
 over = [r for r in rows if r[4] is not None]
 with open(report_path, "w") as out:
-    out.write("# Antenna ratio of each gate on a net that joins a macro, worst first\n")
+    out.write("# Antenna ratio of each gate, worst first\n")
     out.write("# database %s, limit %g (ANTENNACUMAREARATIO), %d nets, %d gates, %d nets without wire\n"
               % (db_path, limit, len(nets), len(rows), len(no_wire)))
     out.write("# ratio\tnet\tgate\tmacro\tfirst level at the limit\tmacro's own ratio\tcumulative by level (protected)\n")
@@ -375,7 +386,7 @@ with open(report_path, "w") as out:
             ratio, name, gate, "macro" if macro else "cell", first or "-", car,
             " ".join("%s:%s%s" % (lv, value, "*" if prot else "") for lv, value, prot in levels)))
 
-print("macro antenna: %d nets, %d gates, worst %.1f (%s, %s), %d at or above %g"
+print("antenna ratios: %d nets, %d gates, worst %.1f (%s, %s), %d at or above %g"
       % (len(nets), len(rows), rows[0][0] if rows else 0.0,
          rows[0][1] if rows else "-", rows[0][2] if rows else "-", len(over), limit))
 for ratio, name, gate, macro, first, car, levels in over:
@@ -386,14 +397,14 @@ if select is not None:
     with open(nets_path, "w") as out:
         for name in chosen:
             out.write(name + "\n")
-    print("macro antenna: %d nets with a gate at or above %g written to %s" % (len(chosen), select, nets_path))
+    print("antenna ratios: %d nets with a gate at or above %g written to %s" % (len(chosen), select, nets_path))
     sys.stdout.flush()
     os._exit(0)
 
 if over:
-    print("FAIL macro antenna: %d gates at or above %g" % (len(over), limit))
+    print("FAIL antenna ratios: %d gates at or above %g" % (len(over), limit))
     sys.stdout.flush()
     os._exit(1)
-print("PASS macro antenna")
+print("PASS antenna ratios")
 sys.stdout.flush()
 os._exit(0)

@@ -152,9 +152,13 @@ configurations, and then the project's own checks of what `signoff` does
 not measure on both databases: scan shift through every chain,
 four-state simulation after reset on RTL and netlist, clock insertion and
 skew at three corners, utilization, power ratios of the four workload
-windows with the full-load bound, supply current density, the floorplan
-check on the routed database, the read-back of the views, and the worst
-hold paths at the fast corner. The checks take the spare cells that the
+windows with the full-load bound, supply current density, antenna ratios
+by the kit's rule with the SRAMs' own wire (`antenna-ratios` on the
+database, and `antenna-strict`, the kit's antenna deck with the stricter
+driver rule, on the GDS), the floorplan check on the routed database, the
+read-back of the views, and the worst hold paths at the fast corner.
+`make signoff-judge` runs this second half alone on a build that holds
+the databases and views. The checks take the spare cells that the
 ECO used (`spares_used.txt` beside its database) as ordinary cells. Each
 own check is shown to reject a bad input with `make own-rejects`.
 
