@@ -621,6 +621,63 @@ rule, since a diode would be a new cell. ``flow/align_eco.tcl`` writes the
 used spares to ``spares_used.txt``, and the floorplan, scan, clock-tree
 and constraint checks take those as ordinary cells.
 
+6.6 Antennas
+------------
+
+The kit's antenna rule limits the cumulative ratio of metal area to the
+gate area that it reaches, at 200 for Metal1 to TopMetal2, while each
+metal is etched. It counts every metal joined to the gate, inside a macro
+too, and a driver's or diode's diffusion protects the gate only from the
+metal level that joins it. Two facts make ``check_antennas``, and so
+sign-off's antenna check, blind to part of that:
+
+- It sees an SRAM only through its LEF: the gate area of each input pin.
+  The macro's own wire from the pin to its gates is left out, though the
+  LEFs give its ratio as ``ANTENNAMAXAREACAR``: up to 82.4 of the 200 on
+  the lane macros' inputs and up to 70.2 on the stores'.
+- A net that climbs from its driver to a higher metal and comes down to a
+  gate on a long run of a lower metal leaves the gate's side unprotected
+  while that lower metal is etched.
+
+Two own checks apply the rule as the kit states it.
+``scripts/own/antenna_ratios.py`` (``antenna-ratios``) takes the routed
+wires of every signal net, joins them level by level, counts a diffusion
+only at the level that joins it, adds a macro input's own ratio, and fails
+at the limit. ``antenna-strict`` runs the kit's antenna deck on the GDS,
+macros included, with the stricter driver rule: ``scripts/own.mk`` makes
+that deck from the kit's by three substitutions, each checked. On
+release 1.3's database the first read 252.5 for store 0's ``A_ADDR[4]``,
+236.4 for ``A_ADDR[0]`` and 201.1 for ``A_DIN[15]``, all on Metal3, and
+199.2 for a standard-cell net (``fanout19970/A``) that the deck finds at
+or over the limit on Metal4. The script reads a macro's wire from its LEF
+and not from its layout, and it read lower than the deck by up to about
+1.5 on these nets.
+
+Release 1.3's metal is fixed with its base layers, so its layout keeps
+these faults (``signoff/pending``). Release 1.4 removes them in metal
+only, in a second routing pass of the ECO (``make align``):
+
+1. The patch's nets are routed as in section 6.5.
+2. ``antenna_ratios.py`` picks the nets of the result with a gate at 197
+   or more: the three store 0 nets above, lane 1's ``BIST_ADDR[7]``
+   (198.6) and two standard-cell nets (199.2 and 198.0). The bound lies
+   3 below the limit, twice the script's shortfall against the deck. In a
+   trial on a development build, nets at 190 to 197 that were routed
+   again came out above the limit, so only the nets that need it are
+   routed again.
+3. These nets are routed with every other wire held, at or below Metal4,
+   with jumpers on the global routes at a margin of 50% of the limit,
+   which leaves room for a macro's own wire. The detailed router does not
+   always keep a jumper: a route that still breaks the rule is routed once
+   more at or below Metal3, where every net is joined to its driver by
+   Metal3 at the latest, and a second failure stops the ECO.
+4. The ECO's database must pass ``antenna-ratios`` at the limit, and its
+   GDS ``antenna-strict``.
+
+A next respin that may add cells puts an ``sg13g2_antennanp`` beside each
+SRAM input before global routing, so that the macros' own wire needs no
+routing rule.
+
 7 Clock tree
 ============
 

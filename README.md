@@ -23,7 +23,11 @@ in `eco/`, `flow/align_eco.tcl` connects the spares on release 1.3's final
 database, `flow/held_route.tcl` routes the 36 changed nets with every
 other wire held, and `signoff/srp_align.toml` signs the ECO off with a
 `[frozen]` table that keeps the base layers, placement, pins, pin order
-and outline of release 1.3.
+and outline of release 1.3. In a second routing pass the ECO also routes
+again, with every other wire held, the six nets whose antenna ratio by
+the kit's rule reached or neared the limit in release 1.3's layout,
+three of them into store 0, where check_antennas does not see the
+SRAM's own wire (specification, section 6.6).
 
 Release 1.4 is **signed off**. Run 28, `make signoff` from a clean clone
 of commit 3efef96 with an empty home (05:41 to 09:13), rebuilt release
@@ -95,6 +99,18 @@ and the project has no flat-timing script of its own.
   `in_ready`, and no drawn mutant fell in the new logic
   (`doc/verification.rst`, section 4). Sign-off's `equiv` proves the
   layout against the patched RTL.
+- Release 1.3's layout keeps three gates over the antenna limit by the
+  kit's rule, all into store 0 (`A_ADDR[4]` 252.5, `A_ADDR[0]` 236.4 and
+  `A_DIN[15]` 201.1 by `antenna-ratios`), and the kit's deck with the
+  stricter driver rule marks them and `fanout19970/A` on its GDS (run
+  29). Its metal is fixed with its base layers, so both own checks fail
+  on release 1.3 (`signoff/pending`); release 1.4 routes these nets
+  again. A respin that may add cells should put a diode beside each SRAM
+  input (specification, section 6.6).
+- `antenna-ratios` reads an SRAM's own wire from its LEF, not from its
+  layout, and read up to 1.5 below the deck on the nets above. The worst
+  gate left in release 1.4 reads 196.9 (`place18014/A`, routed as in
+  release 1.3); the deck found no marker on the ECO's GDS.
 - Two figures lie within a few hundredths of a percent of their bounds:
   standard-cell power at full load 35.993 mW (bound 36.0) and `power_mw`
   102.358 (goal 102.4). Utilization is 51.16% (52% +- 1%). Any further
