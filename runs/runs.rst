@@ -94,6 +94,13 @@ run  commit      stage reached       WNS (ns)  TNS (ns)   hold      overflow  DR
      (1.4)       the alignment-loss                                                  51.16%, 10 spare cells used,
                  ECO, both SIGNOFF                                                   0 cells added, 38 nets
                  PASS                                                                rerouted
+29   1b638b2,    release 1.3 and     +0.431    0.00       +0.037    0         0      as run 28; 0 cells added,         ``r18_antenna.rst``
+     293d5d0     the ECO with its                                                    48 nets rerouted, 6 for
+                 antenna pass, both                                                  antennas
+                 SIGNOFF PASS;
+                 antenna checks
+                 fail on release
+                 1.3 only
 ===  ==========  ==================  ========  =========  ========  ========  =====  ================================  ================================
 
 Run 3 and run 5 timing is after repair at the clock tree stage, with
@@ -120,4 +127,8 @@ ECO's database. Run 28 is ``make signoff`` from a clean checkout of
 commit 3efef96, which rebuilt release 1.3 and made the alignment-loss ECO
 on its post-route ECO's database, with ``signoff run --release`` on both
 configurations; its figures are sign-off's on the alignment-loss ECO's
-database, whose DRC count is the kit deck's.
+database, whose DRC count is the kit deck's. Run 29 is ``make signoff`` from a clean clone of
+commit 1b638b2, brought to 1b72d8c before it reached the ECO, which
+stopped on an antenna violation; the same build then went on from the
+ECO on commit 293d5d0 (``make align``, the ECO's views and ``make
+signoff-judge``). Its figures are sign-off's on the ECO's database.

@@ -43,11 +43,11 @@ srp_align,core_area_um2,4.14911e+06
 srp_align,die_area_um2,4.24047e+06
 srp_align,excepted_endpoints,13604
 srp_align,exceptions,14
-srp_align,hold_slack_ns,0.036823
+srp_align,hold_slack_ns,0.037138
 srp_align,max_delays_ns,48.333
 srp_align,period_ns,8.333
-srp_align,power_mw,102.358
-srp_align,setup_slack_ns,0.430906
+srp_align,power_mw,102.359
+srp_align,setup_slack_ns,0.430958
 srp_align,synth_cells,38427
 srp_align,timed_endpoints,45542
-srp_align,wire_length_um,2.71428e+06
+srp_align,wire_length_um,2.71424e+06

@@ -8,7 +8,7 @@ mutual-information gain, or fewer when the setup word sets a pick limit. It
 is one flat hardened block in IHP SG13G2, clocked at 120 MHz at the slow
 corner, with eight two-port lane SRAMs and two single-port stores.
 
-![Routed srp block of run 28 (release 1.4): eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1; the 40 spare groups are ringed in red and the ten spare cells that the alignment-loss ECO used in blue](runs/srp_release14.png)
+![Routed srp block of run 29 (release 1.4): eight lane macros in the west, two stores in the east, the supply grid on Metal5 and TopMetal1; the 40 spare groups are ringed in red and the ten spare cells that the alignment-loss ECO used in blue](runs/srp_release14.png)
 
 This is release 1.4 of `srp`. It gives bit 15 of the status word the
 meaning `align_lost`: the flag is set when the block accepts a beat whose
@@ -29,56 +29,70 @@ the kit's rule reached or neared the limit in release 1.3's layout,
 three of them into store 0, where check_antennas does not see the
 SRAM's own wire (specification, section 6.6).
 
-Release 1.4 is **signed off**. Run 28, `make signoff` from a clean clone
-of commit 3efef96 with an empty home (05:41 to 09:13), rebuilt release
-1.3's database, made the ECO on it and gave `SIGNOFF PASS srp: 29
-passed` and `SIGNOFF PASS srp_align: 30 passed` (figures of both recorded
-in `runs/signoff.csv`), and every own check passed on both databases.
-On the same build, `signoff run --release` gave `SIGNOFF PASS srp: 30
-passed` and `SIGNOFF PASS srp_align: 31 passed`, with `record` passing
-against that file on both. The commits after 3efef96 change documents, records, reporting
-targets and the corner by which the floorplan check places a spare
-group, not the flow's inputs. The run record is `runs/r17_align.rst`.
+Release 1.4, with its antenna pass, passes sign-off and the own checks
+that had finished on its database. `make signoff` fails as a whole, since the two
+antenna checks fail on release 1.3's layout, whose metal is fixed
+(`signoff/pending`). Run 29, `make signoff` from a clean clone with an
+empty home, stopped in the ECO at its first version (commit 1b638b2); the
+same build then went on from the ECO on commit 293d5d0 and gave
+`SIGNOFF PASS srp: 29 passed` and `SIGNOFF PASS srp_align: 30 passed`
+(figures of both recorded in `runs/signoff.csv`). On the ECO's database
+`antenna-ratios`, `antenna-strict`, scan shift, four-state simulation,
+clock tree and utilization passed; its other own checks had not finished
+when this was written (see below). On release 1.3's every own check
+passed but `antenna-ratios` and `antenna-strict`. `signoff run --release` was not
+run on this build: run 28's release runs passed on the ECO before its
+antenna pass. The commits after 293d5d0 change documents and records
+only. The run record is `runs/r18_antenna.rst`, and run 28's
+`runs/r17_align.rst`.
 
 Release 1.3 alone is built and signed off from commit b99cc49 (`make
-signoff` there; run 27, `runs/r16_respin.rst`), release 1.2 from commit
+signoff` there; run 27, `runs/r16_respin.rst`), without the antenna
+checks, which its layout fails; release 1.2 is built from commit
 1278fd5 and release 1.1 from commit 43db474. On this commit `make
-signoff` rebuilds release 1.3's database as the start of the ECO and signs
-off both.
+signoff` rebuilds release 1.3's database as the start of the ECO and
+judges both.
 
 ## Targets and results
 
-The figures come from run 28 (`make signoff` from a clean clone of commit
-3efef96) with sign-off's parasitics, on the ECO's database unless release
-1.3 is named. Power figures rest on the kit's typical cell models with
+The figures come from run 29 (`make signoff` from a clean clone, the
+ECO and the sign-off half on commit 293d5d0) with sign-off's parasitics,
+on the ECO's database unless release 1.3 is named. Power figures rest on the kit's typical cell models with
 sign-off's typical parasitics; macro power comes from the SRAM's Liberty
 model and is an estimate.
 
 The ECO's goals are given beside their figures in the first rows.
 
-| target | specification or goal | measured, release 1.4 (run 28) | release 1.3 (run 28) | source |
+| target | specification or goal | measured, release 1.4 (run 29) | release 1.3 (run 29) | source |
 |---|---|---|---|---|
-| ECO: rerouted nets | `nets_rerouted` at most 80 | 38 (36 changed, 2 released) | . | `signoff` goals |
+| ECO: rerouted nets | `nets_rerouted` at most 80 | 48 (36 changed and 2 released in the first pass; 6 for antennas and 4 released in the second) | . | `signoff` goals |
 | ECO: setup | `setup_slack_ns` at least 0.15 | +0.431 ns | +0.431 ns | `signoff` goals |
-| ECO: total power | `power_mw` at most 102.4 | 102.358 mW (66.30 mW macros, estimate) | 102.345 mW | `signoff` goals |
+| ECO: total power | `power_mw` at most 102.4 | 102.359 mW (66.30 mW macros, estimate) | 102.345 mW | `signoff` goals |
 | ECO: metal only | no cell added, removed, moved or resized; base layers, placement, pins, pin order and outline of release 1.3 | 0 changes in each; 10 spare cells used | . | `signoff` frozen |
 | throughput | at most 4,576 cycles a slice | 4,576 | 4,576 | `signoff` bench, `FIGURE slice_cycles` |
 | result latency | at most 4,740 cycles at four columns | 2,638 workload, 4,422 with four picks a valley | same | bench `latency_cycles`, `four_pick_latency_cycles` |
 | main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup +0.431 ns, every mode and corner | +0.431 ns | `signoff` slack |
 | hold | no violation at any corner | +0.037 ns worst (fast corner) | +0.037 ns | `signoff` slack |
 | slew, load, fanout | Liberty and SDC limits | no violation | no violation | `signoff` electrical |
-| standard-cell power at full load | at most 36.0 mW (typical) | 35.993 mW | 35.980 mW | own check `power-ratios` |
-| power ratios | idle 15%, ingest 45%, search 85% | idle 10.3%, ingest 39.8%, search 70.5% | 10.2%, 39.7%, 70.4% | own check `power-ratios` |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | slow 2.354 / 0.499 ns, typical 1.536 / 0.338, fast 1.079 / 0.265 | same | own check `clock-tree` |
+| standard-cell power at full load | at most 36.0 mW (typical) | 35.993 mW (run 28) | 35.980 mW | own check `power-ratios` |
+| power ratios | idle 15%, ingest 45%, search 85% | idle 10.3%, ingest 39.8%, search 70.5% (run 28) | 10.2%, 39.7%, 70.4% | own check `power-ratios` |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | slow 2.354 / 0.500 ns, typical 1.536 / 0.338, fast 1.079 / 0.265 | slow 2.354 / 0.499, others the same | own check `clock-tree` |
 | utilization | 52% +- 1%, spares included | 51.16% | 51.16% | own check `utilization` |
-| spare cells | about 1% of the cell area, spread, none over a macro | 40 groups, 680 cells, 7,983 um2; 10 used, 670 free | 40 groups, none used | floorplan check |
+| spare cells | about 1% of the cell area, spread, none over a macro | 40 groups, 680 cells, 7,983 um2; 10 used, 670 free (run 28) | 40 groups, none used | floorplan check |
 | size | about 31,000 placed instances | 30,120 logic cells; 45,502 placed cells | 29,923; 45,502 | `signoff` size |
 | outline | rectangle 1.6:1 | die 2,596.80 x 1,632.96 um (locked goal 4,240,000 to 4,283,000 um2) | same | `signoff` goals |
 | static IR drop | 2% at 1.25 times full load | 0.82% (VDD), 0.74% (VSS) at full load, against 1.6% | same | `signoff` ir |
-| current density | under 70% of the LEF DC limit at 1.25 times load | worst Metal5 0.844 mA/um, 60.3% of that bound | 60.3% | own check `current-density` |
+| current density | under 70% of the LEF DC limit at 1.25 times load | worst Metal5 0.844 mA/um, 60.3% of that bound (run 28) | 60.3% | own check `current-density` |
+| antennas, SRAMs' own wire included | ratio under 200 on every gate, a driver counted from the metal that joins it | worst 196.9 (`antenna-ratios`); 0 markers of the kit's deck with the stricter driver rule (`antenna-strict`) | 252.5, 3 gates at or above 200; 38 markers (miss) | own checks |
 | memory BIST | passes on all ten macros in the final netlist | passes | passes | `signoff` gatesim |
 | mutants, coverage | signoff bars | 100% all, 80% control (4 survivors, none in the new logic); 99.7% lines, 98.6% branches | same | `signoff` mutants, coverage |
 | scan, four-state | every chain shifts; no unknown output after reset | 8 chains, 5,605 flops, 1,040 cycles; 0 unknown | 5,602 flops | own checks |
+
+The figures marked (run 28) are release 1.4's before its antenna pass:
+run 29's own checks on the ECO's database (power ratios, current density,
+floorplan, views' read-back, hold paths) had not finished when this table
+was written. On release 1.3's database every own check of run 29 had
+finished, all passing but the two antenna checks.
 
 The block has no hardened partition, so sign-off's timing is already flat
 and the project has no flat-timing script of its own.
@@ -112,8 +126,8 @@ and the project has no flat-timing script of its own.
   gate left in release 1.4 reads 196.9 (`place18014/A`, routed as in
   release 1.3); the deck found no marker on the ECO's GDS.
 - Two figures lie within a few hundredths of a percent of their bounds:
-  standard-cell power at full load 35.993 mW (bound 36.0) and `power_mw`
-  102.358 (goal 102.4). Utilization is 51.16% (52% +- 1%). Any further
+  standard-cell power at full load 35.993 mW (bound 36.0, run 28) and
+  `power_mw` 102.359 (goal 102.4, run 29). Utilization is 51.16% (52% +- 1%). Any further
   fix on this base must be judged on all three.
 
 ## Layout of the repository
