@@ -185,10 +185,12 @@ current density 60.3% of the bound. On the ECO's database
 ``antenna-strict`` found no marker (31 categories), and scan shift (8
 chains, 5,605 flops, 1,040 cycles), four-state (0 unknown), clock tree
 (slow 2.354 / 0.500 ns, typical 1.536 / 0.338, fast 1.079 / 0.265) and
-utilization (51.16%) passed. Its power ratios, current density,
-floorplan check, the views' read-back and the hold paths were still
-running when this record was written; the Verilator build of the
-patched bench for the power check alone takes about 30 minutes.
+utilization (51.16%) passed, and so did the power ratios (standard cells
+35.994 mW at full load against 36.0, run 28 35.993; idle 10.3%, ingest
+39.8%, search 70.5%), current density (60.3% of the bound), the floorplan
+check, the views' read-back (12 logs) and the hold paths. The sign-off
+half ended at 17:16 with a failure status, from the two antenna checks on
+release 1.3 alone.
 
 6 What was not checked
 ======================

@@ -29,18 +29,16 @@ the kit's rule reached or neared the limit in release 1.3's layout,
 three of them into store 0, where check_antennas does not see the
 SRAM's own wire (specification, section 6.6).
 
-Release 1.4, with its antenna pass, passes sign-off and the own checks
-that had finished on its database. `make signoff` fails as a whole, since the two
+Release 1.4, with its antenna pass, passes sign-off and every own check
+on its database. `make signoff` fails as a whole, since the two
 antenna checks fail on release 1.3's layout, whose metal is fixed
 (`signoff/pending`). Run 29, `make signoff` from a clean clone with an
 empty home, stopped in the ECO at its first version (commit 1b638b2); the
 same build then went on from the ECO on commit 293d5d0 and gave
 `SIGNOFF PASS srp: 29 passed` and `SIGNOFF PASS srp_align: 30 passed`
-(figures of both recorded in `runs/signoff.csv`). On the ECO's database
-`antenna-ratios`, `antenna-strict`, scan shift, four-state simulation,
-clock tree and utilization passed; its other own checks had not finished
-when this was written (see below). On release 1.3's every own check
-passed but `antenna-ratios` and `antenna-strict`. `signoff run --release` was not
+(figures of both recorded in `runs/signoff.csv`). Every own check passed
+on the ECO's database, and on release 1.3's every one but
+`antenna-ratios` and `antenna-strict`; the run ended at 17:16. `signoff run --release` was not
 run on this build: run 28's release runs passed on the ECO before its
 antenna pass. The commits after 293d5d0 change documents and records
 only. The run record is `runs/r18_antenna.rst`, and run 28's
@@ -74,25 +72,19 @@ The ECO's goals are given beside their figures in the first rows.
 | main clock | 120 MHz at 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup +0.431 ns, every mode and corner | +0.431 ns | `signoff` slack |
 | hold | no violation at any corner | +0.037 ns worst (fast corner) | +0.037 ns | `signoff` slack |
 | slew, load, fanout | Liberty and SDC limits | no violation | no violation | `signoff` electrical |
-| standard-cell power at full load | at most 36.0 mW (typical) | 35.993 mW (run 28) | 35.980 mW | own check `power-ratios` |
-| power ratios | idle 15%, ingest 45%, search 85% | idle 10.3%, ingest 39.8%, search 70.5% (run 28) | 10.2%, 39.7%, 70.4% | own check `power-ratios` |
+| standard-cell power at full load | at most 36.0 mW (typical) | 35.994 mW | 35.980 mW | own check `power-ratios` |
+| power ratios | idle 15%, ingest 45%, search 85% | idle 10.3%, ingest 39.8%, search 70.5% | 10.2%, 39.7%, 70.4% | own check `power-ratios` |
 | clock insertion and skew | at most 3.0 ns and 0.6 ns | slow 2.354 / 0.500 ns, typical 1.536 / 0.338, fast 1.079 / 0.265 | slow 2.354 / 0.499, others the same | own check `clock-tree` |
 | utilization | 52% +- 1%, spares included | 51.16% | 51.16% | own check `utilization` |
-| spare cells | about 1% of the cell area, spread, none over a macro | 40 groups, 680 cells, 7,983 um2; 10 used, 670 free (run 28) | 40 groups, none used | floorplan check |
+| spare cells | about 1% of the cell area, spread, none over a macro | 40 groups, 680 cells, 7,983 um2; 10 used, 670 free | 40 groups, none used | floorplan check |
 | size | about 31,000 placed instances | 30,120 logic cells; 45,502 placed cells | 29,923; 45,502 | `signoff` size |
 | outline | rectangle 1.6:1 | die 2,596.80 x 1,632.96 um (locked goal 4,240,000 to 4,283,000 um2) | same | `signoff` goals |
 | static IR drop | 2% at 1.25 times full load | 0.82% (VDD), 0.74% (VSS) at full load, against 1.6% | same | `signoff` ir |
-| current density | under 70% of the LEF DC limit at 1.25 times load | worst Metal5 0.844 mA/um, 60.3% of that bound (run 28) | 60.3% | own check `current-density` |
+| current density | under 70% of the LEF DC limit at 1.25 times load | worst Metal5 0.844 mA/um, 60.3% of that bound | 60.3% | own check `current-density` |
 | antennas, SRAMs' own wire included | ratio under 200 on every gate, a driver counted from the metal that joins it | worst 196.9 (`antenna-ratios`); 0 markers of the kit's deck with the stricter driver rule (`antenna-strict`) | 252.5, 3 gates at or above 200; 38 markers (miss) | own checks |
 | memory BIST | passes on all ten macros in the final netlist | passes | passes | `signoff` gatesim |
 | mutants, coverage | signoff bars | 100% all, 80% control (4 survivors, none in the new logic); 99.7% lines, 98.6% branches | same | `signoff` mutants, coverage |
 | scan, four-state | every chain shifts; no unknown output after reset | 8 chains, 5,605 flops, 1,040 cycles; 0 unknown | 5,602 flops | own checks |
-
-The figures marked (run 28) are release 1.4's before its antenna pass:
-run 29's own checks on the ECO's database (power ratios, current density,
-floorplan, views' read-back, hold paths) had not finished when this table
-was written. On release 1.3's database every own check of run 29 had
-finished, all passing but the two antenna checks.
 
 The block has no hardened partition, so sign-off's timing is already flat
 and the project has no flat-timing script of its own.
@@ -126,8 +118,8 @@ and the project has no flat-timing script of its own.
   gate left in release 1.4 reads 196.9 (`place18014/A`, routed as in
   release 1.3); the deck found no marker on the ECO's GDS.
 - Two figures lie within a few hundredths of a percent of their bounds:
-  standard-cell power at full load 35.993 mW (bound 36.0, run 28) and
-  `power_mw` 102.359 (goal 102.4, run 29). Utilization is 51.16% (52% +- 1%). Any further
+  standard-cell power at full load 35.994 mW (bound 36.0) and
+  `power_mw` 102.359 (goal 102.4), both run 29. Utilization is 51.16% (52% +- 1%). Any further
   fix on this base must be judged on all three.
 
 ## Layout of the repository
