@@ -33,7 +33,8 @@ Release 1.4, with its antenna pass, passes sign-off and every own check
 on its database. `make signoff` fails as a whole, since the two
 antenna checks fail on release 1.3's layout, whose metal is fixed
 (`signoff/pending`). Run 29, `make signoff` from a clean clone with an
-empty home, stopped in the ECO at its first version (commit 1b638b2); the
+empty home, stopped in the ECO at its first version (commit 1b638b2,
+brought to 1b72d8c before the ECO; `runs/r18_antenna.rst`); the
 same build then went on from the ECO on commit 293d5d0 and gave
 `SIGNOFF PASS srp: 29 passed` and `SIGNOFF PASS srp_align: 30 passed`
 (figures of both recorded in `runs/signoff.csv`). Every own check passed
